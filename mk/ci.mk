@@ -48,11 +48,12 @@ ci-slice-place:
 ci-early-slice:
 	signoff run signoff/tbr_slice.toml --early $(SLICE_PLACED_ODB) --out $(CI_OUT)/slice_early
 
+# CI routes no slice, so the top is synthesized against the placed slice's views
 ci-top-synth:
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_ABSTRACT=build/tbr_slice/abstract TOP_SLICE_STAMP=build/tbr_slice/abstract.sha
 
 ci-early-top:
-	signoff run signoff/tbr_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/top_early
+	signoff run signoff/tbr_top.toml --early $(TOP_SYNTH_NETLIST) -D slice_views=build/tbr_slice/abstract --out $(CI_OUT)/top_early
 
 ci-floorplan-check:
 	python3 scripts/check_floorplan.py $(SLICE_PLACED_ODB)

@@ -20,7 +20,8 @@ SLICE_ORFS = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOM
 	TBR_REPO=$(CURDIR) TBR_BUILD=$(abspath $(SLICE_BUILD))
 SLICE_ORFS_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/tbr_slice/base
 SLICE_ORFS_REPORTS = $(SLICE_BUILD)/orfs/reports/asap7/tbr_slice/base
-SLICE_COMMON_TCL = $(sort $(wildcard flow/common/*.tcl))
+SLICE_COMMON_TCL = flow/common/load.tcl
+SLICE_BACKEND = flow/slice/backend.mk
 
 # Run a stage only when the hash of its inputs differs from its stamp.
 # The command runs in a plain subshell, because set -e is ignored where an exit status is tested.
@@ -45,7 +46,7 @@ slice_openroad = $(SLICE_ORFS) $(3) RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM
 	|| { tail -30 $(SLICE_BUILD)/logs/$(2).log; false; }; \
 	if grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(SLICE_BUILD)/logs/$(2).log; then false; fi
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early slice-clean slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-check slice-early slice-clean slice-force
 
 slice-force:
 
@@ -79,9 +80,44 @@ $(SLICE_BUILD)/abstract.sha: $(SLICE_BUILD)/5_place.sha slice-force
 	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_slow,TBR_VIEW_CORNER=slow CORNERS=slow); \
 	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_fast,TBR_VIEW_CORNER=fast CORNERS=fast))
 
+$(SLICE_BUILD)/6_stitch.sha: $(SLICE_BUILD)/5_place.sha slice-force
+	$(call slice_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/6_stitch.odb,\
+	$(call slice_openroad,flow/common/stitch.tcl,6_stitch))
+
+$(SLICE_BUILD)/7_cts.sha: $(SLICE_BUILD)/6_stitch.sha slice-force
+	$(call slice_stage,$@,$< flow/common/cts.tcl flow/common/clock.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/7_cts.odb,\
+	$(call slice_openroad,flow/common/cts.tcl,7_cts))
+
+$(SLICE_BUILD)/8_grt.sha: $(SLICE_BUILD)/7_cts.sha slice-force
+	$(call slice_stage,$@,$< flow/common/grt.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/8_grt.odb,\
+	$(call slice_openroad,flow/common/grt.tcl,8_grt))
+
+$(SLICE_BUILD)/9_route.sha: $(SLICE_BUILD)/8_grt.sha slice-force
+	$(call slice_stage,$@,$< flow/common/route.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND),$(SLICE_BUILD)/9_route.odb,\
+	$(call slice_openroad,flow/common/route.tcl,9_route))
+
+# Fill, netlist and DEF, then the GDS by the platform's stream-out
+$(SLICE_BUILD)/10_final.sha: $(SLICE_BUILD)/9_route.sha slice-force
+	$(call slice_stage,$@,$< flow/common/final.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND),$(SLICE_BUILD)/tbr_slice.gds,\
+	$(call slice_openroad,flow/common/final.tcl,10_final); \
+	mkdir -p $(SLICE_ORFS_RESULTS) && cp $(SLICE_BUILD)/10_final.def $(SLICE_ORFS_RESULTS)/6_final.def && \
+	$(SLICE_ORFS) do-gds >$(SLICE_BUILD)/logs/10_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/10_gds.log; false; }; \
+	cp $(SLICE_ORFS_RESULTS)/6_final.gds $(SLICE_BUILD)/tbr_slice.gds)
+
+# Hand-off views of the routed slice: LEF, and Liberty of each corner in a session of its own
+$(SLICE_BUILD)/views.sha: $(SLICE_BUILD)/10_final.sha slice-force
+	$(call slice_stage,$@,$< flow/slice/views.tcl $(SLICE_COMMON_TCL) $(SLICE_SDC),$(SLICE_BUILD)/views/tbr_slice_fast.lib,\
+	$(call slice_openroad,flow/slice/views.tcl,11_views_slow,TBR_VIEW_CORNER=slow CORNERS=slow); \
+	$(call slice_openroad,flow/slice/views.tcl,11_views_typical,TBR_VIEW_CORNER=typical CORNERS=typical); \
+	$(call slice_openroad,flow/slice/views.tcl,11_views_fast,TBR_VIEW_CORNER=fast CORNERS=fast))
+
 slice-synth: $(SLICE_BUILD)/1_synth.sha
 slice-floorplan: $(SLICE_BUILD)/3_grid.sha
 slice-place: $(SLICE_BUILD)/abstract.sha
+slice-cts: $(SLICE_BUILD)/7_cts.sha
+slice-grt: $(SLICE_BUILD)/8_grt.sha
+slice-route: $(SLICE_BUILD)/9_route.sha
+slice-final: $(SLICE_BUILD)/views.sha
 
 slice-check: $(SLICE_BUILD)/5_place.sha
 	python3 scripts/check_floorplan.py $(SLICE_PLACED_ODB) --config $(SLICE_LAYOUT)

@@ -4,7 +4,8 @@ design = "designs/tbr_slice.json"
 
 [files]
 synth = "build/tbr_slice/1_2_yosys.v"
-odb = "build/tbr_slice/5_place.odb"
+odb = "build/tbr_slice/10_final.odb"
+gds = "build/tbr_slice/tbr_slice.gds"
 
 [[mode]]
 name = "func"

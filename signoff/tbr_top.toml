@@ -1,28 +1,30 @@
 # Chalumeau-TBR top: sign-off of the implementation
-include = "signoff/tbr_top.limits.toml"
+# The feed points under the chip grid's pads are generated from the top's grid (make feed-points).
+include = ["signoff/tbr_top.limits.toml", "signoff/tbr_top_feed.toml"]
 design = "designs/tbr_top.json"
+
+[vars]
+slice_views = "build/tbr_slice/views"
 
 [files]
 synth = "build/tbr_top/1_2_yosys.v"
-odb = "build/tbr_top/5_place.odb"
+odb = "build/tbr_top/10_final.odb"
+gds = "build/tbr_top/tbr_top.gds"
 
-# Timing at the slow and fast corners, the only ones with views of the slice
 [[mode]]
 name = "func"
 sdc = ["constraints/tbr_top.sdc"]
-corners = ["SS", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tbr_top_shift.sdc"]
-corners = ["SS", "FF"]
 
-# The hardened slice, timed by its own views. Its flow writes no typical view yet, so the
-# slow view stands in at TT, where no mode is timed.
+# The hardened slice, timed by its routed views, one corner each
 [[macro]]
 name = "tbr_slice"
-lef = "build/tbr_slice/abstract/tbr_slice.lef"
-lib = { slow = "build/tbr_slice/abstract/tbr_slice_slow.lib", typical = "build/tbr_slice/abstract/tbr_slice_slow.lib", fast = "build/tbr_slice/abstract/tbr_slice_fast.lib" }
+lef = "$slice_views/tbr_slice.lef"
+gds = "$slice_views/tbr_slice.gds"
+lib = { slow = "$slice_views/tbr_slice_slow.lib", typical = "$slice_views/tbr_slice_typical.lib", fast = "$slice_views/tbr_slice_fast.lib" }
 
 # The top's own SRAMs
 [[macro]]

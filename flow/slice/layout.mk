@@ -16,3 +16,6 @@ export MAX_ROUTING_LAYER = M6
 # Placement and repair
 export TBR_PLACE_DENSITY = 0.55
 export SETUP_SLACK_MARGIN = 0
+
+# Scan, clock tree and routing, kept apart so that their changes leave placement alone
+include $(dir $(DESIGN_CONFIG))backend.mk

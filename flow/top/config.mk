@@ -53,3 +53,6 @@ export MAX_ROUTING_LAYER = M7
 export TBR_PLACE_DENSITY = 0.45
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Scan, clock tree and routing, kept apart so that their changes leave synthesis and placement alone
+include $(dir $(DESIGN_CONFIG))backend.mk

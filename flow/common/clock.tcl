@@ -1,0 +1,86 @@
+# SRAM clock pins on the register tree
+
+# Take each SRAM's clock pin off its net before the tree is built, so that the builder puts no
+# SRAM on a macro tree of its own. Returns {instance net} pairs.
+proc tbr_detach_sram_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm clk]
+        lappend detached [list $inst [$pin getNet]]
+        $pin disconnect
+    }
+    puts "detached [llength $detached] SRAM clock pins"
+    return $detached
+}
+
+# The buffers of the tree below a net, through buffers and inverters only, as {net depth} pairs
+proc tbr_tree_nets {root} {
+    set found [list [list $root 0]]
+    set queue [list [list $root 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] [expr {$depth + 1}]]
+                    lappend queue [list [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Hang each SRAM clock pin on the nearest tree net that still drives buffers, one level ahead of
+# the leaves. The SRAM is then clocked a buffer stage before its registers, which covers most of
+# its 50 ps hold on address and data and gives its read data the same time back.
+proc tbr_attach_sram_clocks {detached} {
+    foreach item $detached {
+        lassign $item inst root
+        set candidates {}
+        foreach entry [tbr_tree_nets $root] {
+            set net [lindex $entry 0]
+            set drives_buffer 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    set drives_buffer 1
+                }
+            }
+            if {$drives_buffer} {
+                lappend candidates $net
+            }
+        }
+        lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+        set best ""
+        set best_distance 0
+        foreach net $candidates {
+            set x ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+            }
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        [$inst findITerm clk] connect $best
+        puts [format "%s clk on %s, %.1f um from its driver" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+}

@@ -1,0 +1,49 @@
+# Clock tree and repair on it
+
+set tbr_stage_input $::env(TBR_BUILD)/6_stitch.odb
+source $::env(TBR_REPO)/flow/common/load.tcl
+source $::env(TBR_REPO)/flow/common/clock.tcl
+
+set block [ord::get_db_block]
+set reports $::env(TBR_BUILD)/reports
+unset_case_analysis [get_ports scan_en]
+
+# Build the register tree on M5, with the SRAMs taken off it
+# The platform estimates clock wires at 51 ohm/um, while M5 has about 19.
+set_wire_rc -clock -layer M5
+set detached [tbr_detach_sram_clocks]
+clock_tree_synthesis -buf_list $::env(TBR_CTS_BUFFERS) -root_buf $::env(TBR_CTS_ROOT_BUFFER) \
+    -sink_clustering_enable -sink_clustering_size $::env(TBR_CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(TBR_CTS_CLUSTER_DIAMETER) -repair_clock_nets
+tbr_attach_sram_clocks $detached
+detailed_placement
+
+# Read the constraints again on the built tree, so that port budgets count from its mean arrival
+# The scan enable stays free, so that shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup at SS, then hold at FF with a margin for flat timing at the top
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# Report both corners on the built tree
+estimate_parasitics -placement
+foreach {scene delay} {slow max fast min} {
+    puts [format "worst %s slack at %s: %.1f ps, total negative %.1f ps" $delay $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew} > $reports/7_cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+    > $reports/7_cts_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_electrical.rpt
+
+write_db $::env(TBR_BUILD)/7_cts.odb

@@ -1,0 +1,38 @@
+# Global route and repair on its parasitics
+
+set ::clock_tree_built 1
+set tbr_stage_input $::env(TBR_BUILD)/7_cts.odb
+source $::env(TBR_REPO)/flow/common/load.tcl
+
+set reports $::env(TBR_BUILD)/reports
+unset_case_analysis [get_ports scan_en]
+
+# Route signals to M6, and the clock on the layers its estimate assumed
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(TBR_LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+
+# Repair on global-route parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
+
+# Report both corners on global-route parasitics
+estimate_parasitics -global_routing
+foreach {scene delay} {slow max fast min} {
+    puts [format "worst %s slack at %s: %.1f ps, total negative %.1f ps" $delay $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew} > $reports/8_grt_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+    > $reports/8_grt_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_grt_electrical.rpt
+
+write_db $::env(TBR_BUILD)/8_grt.odb

@@ -1,0 +1,16 @@
+# Detailed route
+
+set ::clock_tree_built 1
+set tbr_stage_input $::env(TBR_BUILD)/8_grt.odb
+source $::env(TBR_REPO)/flow/common/load.tcl
+
+set reports $::env(TBR_BUILD)/reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
+
+# Route on the guides that global routing left in the database
+detailed_route -output_drc $reports/9_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/9_route_antenna.rpt
+
+write_db $::env(TBR_BUILD)/9_route.odb

@@ -1,0 +1,22 @@
+# tbr_slice scan, clock tree and routing settings
+
+# Scan chains: four of core_clk flops from scan_in[0]
+# Flops are ordered along bands of this height, so that each chain stays local.
+export TBR_SCAN_CHAINS = core_clk 0 4
+export TBR_SCAN_BAND = 10.8
+
+# Clock tree
+# LVT buffers, as the flops, with a BUFx12 root
+export TBR_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TBR_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export TBR_CTS_CLUSTER_SIZE = 20
+export TBR_CTS_CLUSTER_DIAMETER = 40
+# Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone.
+export TBR_HOLD_MARGIN = 12
+
+# Routing
+export TBR_CLOCK_LAYERS = M4-M6
+export TBR_LAYER_ADJUSTMENT = 0.25
+
+# Typical corner, for the hand-off views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

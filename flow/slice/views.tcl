@@ -1,0 +1,21 @@
+# tbr_slice hand-off views of one corner
+
+# Leave the input driver out of the SDC, since write_timing_model would count it into every arc
+set ::tbr_view_without_driver 1
+set ::clock_tree_built 1
+set tbr_stage_input $::env(TBR_BUILD)/10_final.odb
+source $::env(TBR_REPO)/flow/common/load.tcl
+
+set corner $::env(TBR_VIEW_CORNER)
+set views $::env(TBR_BUILD)/views
+file mkdir $views
+
+# Extract the routed slice, then write the timing view of this corner alone
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_timing_model -scene $corner -library_name tbr_slice_$corner -cell_name tbr_slice $views/tbr_slice_$corner.lib
+
+# Write the LEF once, with the slow view
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/tbr_slice.lef
+    file copy -force $::env(TBR_BUILD)/tbr_slice.gds $views/tbr_slice.gds
+}

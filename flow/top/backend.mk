@@ -1,0 +1,20 @@
+# tbr_top scan, clock tree and routing settings
+
+# Scan chains: three of core_clk flops from scan_in[0], one of reg_clk flops on scan_in[3]
+export TBR_SCAN_CHAINS = core_clk 0 3 reg_clk 3 1
+export TBR_SCAN_BAND = 10.8
+
+# Clock tree
+# LVT buffers, as the flops, with a BUFx12 root
+export TBR_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TBR_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export TBR_CTS_CLUSTER_SIZE = 20
+export TBR_CTS_CLUSTER_DIAMETER = 40
+export TBR_HOLD_MARGIN = 10
+
+# Routing
+export TBR_CLOCK_LAYERS = M4-M7
+export TBR_LAYER_ADJUSTMENT = 0.25
+
+# The slice's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(TBR_SLICE_ABSTRACT)/tbr_slice.gds
