@@ -96,7 +96,13 @@ $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_grt.sha top-force
 	$(call top_openroad,flow/common/route.tcl,9_route))
 
 # Fill, netlist and DEF, then the GDS with the slice's merged in
-$(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_route.sha top-force
+# Repair what the extracted parasitics show, and route the touched nets again
+$(TOP_BUILD)/9_repair.sha: $(TOP_BUILD)/9_route.sha top-force
+	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
+	$(call top_openroad,flow/common/extract.tcl,9_extract); \
+	$(call top_openroad,flow/common/repair.tcl,9_repair))
+
+$(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_repair.sha top-force
 	$(call top_stage,$@,$< flow/common/final.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND),$(TOP_BUILD)/tbr_top.gds,\
 	$(call top_openroad,flow/common/final.tcl,10_final); \
 	mkdir -p $(TOP_ORFS_RESULTS) && cp $(TOP_BUILD)/10_final.def $(TOP_ORFS_RESULTS)/6_final.def && \

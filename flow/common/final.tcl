@@ -1,7 +1,7 @@
 # Fill, netlist, DEF and picture of the routed level
 
 set ::clock_tree_built 1
-set tbr_stage_input $::env(TBR_BUILD)/9_route.odb
+set tbr_stage_input $::env(TBR_BUILD)/9_repair.odb
 source $::env(TBR_REPO)/flow/common/load.tcl
 
 set reports $::env(TBR_BUILD)/reports
@@ -22,6 +22,7 @@ save_image -width 500 \
     $reports/10_final.png
 
 # Report both corners on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach {scene delay} {slow max fast min} {
     puts [format "worst %s slack at %s: %.1f ps, total negative %.1f ps" $delay $scene \

@@ -10,6 +10,10 @@ unset_case_analysis [get_ports scan_en]
 # Route signals to M6, and the clock on the layers its estimate assumed
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(TBR_LAYER_ADJUSTMENT)
+
+# Keep guides out of the gcells that a macro's edge cuts. Without this, a guide crossed an
+# SRAM on M3 next to its pins, and the detailed router found no path there (DRT-0255).
+set_macro_extension $::env(TBR_MACRO_EXTENSION)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
 

@@ -8,9 +8,7 @@ set reports $::env(TBR_BUILD)/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
 
 # Route on the guides that global routing left in the database
-detailed_route -output_drc $reports/9_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/9_route_antenna.rpt
 
 write_db $::env(TBR_BUILD)/9_route.odb

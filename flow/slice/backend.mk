@@ -17,6 +17,7 @@ export TBR_HOLD_MARGIN = 12
 # Routing
 export TBR_CLOCK_LAYERS = M4-M6
 export TBR_LAYER_ADJUSTMENT = 0.25
+export TBR_MACRO_EXTENSION = 2
 
 # Typical corner, for the hand-off views only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

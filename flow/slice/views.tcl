@@ -11,6 +11,7 @@ set views $::env(TBR_BUILD)/views
 file mkdir $views
 
 # Extract the routed slice, then write the timing view of this corner alone
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -scene $corner -library_name tbr_slice_$corner -cell_name tbr_slice $views/tbr_slice_$corner.lib
 

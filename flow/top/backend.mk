@@ -15,6 +15,7 @@ export TBR_HOLD_MARGIN = 10
 # Routing
 export TBR_CLOCK_LAYERS = M4-M7
 export TBR_LAYER_ADJUSTMENT = 0.25
+export TBR_MACRO_EXTENSION = 2
 
 # The slice's layout, merged into the top's GDS
 export ADDITIONAL_GDS = $(TBR_SLICE_ABSTRACT)/tbr_slice.gds

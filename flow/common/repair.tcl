@@ -1,0 +1,57 @@
+# Timing repair on the routed level
+
+set ::clock_tree_built 1
+set tbr_stage_input $::env(TBR_BUILD)/9_route.odb
+source $::env(TBR_REPO)/flow/common/load.tcl
+
+set block [ord::get_db_block]
+set reports $::env(TBR_BUILD)/reports
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
+
+# Read the extracted parasitics at each corner
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TBR_BUILD)/9_route.spef
+}
+foreach {scene delay} {slow max fast min} {
+    puts [format "before repair, worst %s slack at %s: %.1f ps" $delay $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]]]
+}
+
+# Note where every cell stands, to find the nets that repair touches
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold at FF, then setup at SS, and legalize the new cells
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+
+# Remove the wires of every net on a new, moved or resized cell, so that they are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "routing [dict size $touched] nets again"
+global_route -end_incremental -congestion_report_file $reports/9_repair_congestion.rpt
+detailed_route -output_drc $reports/9_repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $::env(TBR_BUILD)/9_repair.odb
