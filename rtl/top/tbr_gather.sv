@@ -415,8 +415,16 @@ module tbr_gather (
     if (w_load) begin
       axi_wdata <= head_data;
       axi_wstrb <= head_strb;
-      axi_wlast <= head_last;
       w_slice <= head_slice;
+    end
+  end
+
+  // Reset the last flag with the valid, since it is a control output even while W is idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (w_load) begin
+      axi_wlast <= head_last;
     end
   end
 

@@ -75,10 +75,6 @@ module tbr_top
     reg_rst_local <= reg_rst_n | test_mode;
   end
 
-  // Scan outputs: the slices' chains, and the top's own, stitched after placement
-  assign scan_out[19:4] = slice_scan_out;
-  assign scan_out[3:0] = '0;
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] top_scan_in;
   assign top_scan_in = scan_in[3:0];
@@ -95,6 +91,10 @@ module tbr_top
   logic [3:0][1:0]     slice_rd_credit;
   logic [3:0][7:0]     slice_rd_fill;
   logic [3:0][3:0]     slice_scan_out;
+
+  // Scan outputs: the slices' chains, and the top's own, stitched after placement
+  assign scan_out[19:4] = slice_scan_out;
+  assign scan_out[3:0] = '0;
 
   logic [3:0]          gather_rd_valid;
   logic [3:0][127:0]   gather_rd_data;
