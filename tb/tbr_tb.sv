@@ -1508,14 +1508,18 @@ module tbr_tb;
         0: begin addr = REG_BUSY + 8'(n / 6); expected = 0; name = "BUSY"; end
         1: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_ARMED; expected = 0; name = "ARMED"; end
         2: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_PAGES; expected = 32'h0F; name = "PAGES"; end
-        3: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_DROPPED; expected = exp_dropped[n / 6]; name = "DROPPED"; end
-        4: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_ERRORS; expected = exp_errors[n / 6]; name = "ERRORS"; end
+        3: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_DROPPED; expected = saturated(exp_dropped[n / 6]); name = "DROPPED"; end
+        4: begin addr = REG_SLICE + 8'(8 * (n / 6)) + SLICE_ERRORS; expected = saturated(exp_errors[n / 6]); name = "ERRORS"; end
         default: begin addr = REG_SLICE + 8'(8 * (n / 6)) + 8'h4; expected = 0; name = "reserved"; end
       endcase
       if (counters_checked || (n % 6 != 3 && n % 6 != 4))
         expect_reg(addr, '1, expected, $sformatf("%s of slice %0d", name, n / 6));
     end
   endtask
+
+  function automatic bit [31:0] saturated(int count);
+    return (count > 32'hFFFF) ? 32'hFFFF : 32'(count);
+  endfunction
 
   task automatic finish_run();
     finishing = 1;
@@ -1791,6 +1795,62 @@ module tbr_tb;
     for (int held = 1; held <= 2; held++)
       kept_pages_stacked(held);
     check_idle_registers();
+    failed_beside_full_ring();
+    check_idle_registers();
+  endtask
+
+  // With the W channel held, a base TB and the passed CBs ahead of a failed one take all but
+  // one page. The CBs after the failure come once it is known, so they take no page, and the
+  // verdict must leave the passed CBs to drain. The TB has one CB more than its slot entries.
+  task automatic failed_beside_full_ring();
+    tbr_block base[NUM_SLICES];
+    tbr_block tb[NUM_SLICES];
+    bit [31:0] pages;
+    int fail_cb;
+    int c;
+    w_hold = 1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      base[s] = new_tb(s, 8, 1053, 66, 0);
+      acquire_context(s, c);
+      base[s].ctx = c;
+      arm_new(base[s]);
+      push_interleaved(s, '{base[s].txns[0]});
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      while (base[s].txns[0].cb_done[7] < 0)
+        wait_cycles(4);
+    wait_cycles(30);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      csr_rd(REG_SLICE + 8'(8 * s) + SLICE_PAGES, pages);
+      fail_cb = int'(pages[3:0]) - 2;
+      if (pages[7:4] != 0 || fail_cb < 2 || fail_cb >= SLOTS_PER_CTX) begin
+        bench_error($sformatf("PAGES of slice %0d reads 0x%08h with an 8-CB TB held by the W channel",
+                              s, pages));
+        fail_cb = 2;
+      end
+      tb[s] = new_tb(s, SLOTS_PER_CTX + 1, 32 + s, 3, 0);
+      tb[s].plan.push_back(make_error(0, ERR_FLIP, fail_cb, 70 + s));
+      acquire_context(s, c);
+      tb[s].ctx = c;
+      arm_new(tb[s]);
+      expect_prediction(tb[s].txns[0], 0, fail_cb, 1, "failed TB beside a full ring");
+      for (int j = 0; j <= fail_cb; j++)
+        push_cb(s, tb[s].txns[0], j);
+      push_cb_part(s, tb[s].txns[0], fail_cb + 1, fail_cb + 1, 0, 3, 1, 1, 40);
+      for (int j = fail_cb + 2; j < tb[s].cbs; j++)
+        push_cb(s, tb[s].txns[0], j);
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tb[s].txns[0], 4000, "failed TB beside a full ring");
+    for (int s = 0; s < NUM_SLICES; s++)
+      expect_pages(s, 8'h11, 20, "with one page left beside a held TB and a failed one");
+    w_hold = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      arm_retransmission(tb[s]);
+      push_interleaved(s, '{tb[s].txns[1]});
+    end
+    wait_quiet(20000);
+    note($sformatf("[%0d] failed TBs beside a full ring done", cycle));
   endtask
 
   // With the W channel held, a TB that passes holds the lowest pages, and the other contexts
@@ -2258,6 +2318,83 @@ module tbr_tb;
     abort_beside_failed(2, '{4, 5}, '{1, 2, 3});
     wait_quiet(30000);
     check_idle_registers();
+
+    // an abort beside a context that holds every slot entry of its own
+    for (int live = 0; live < CONTEXTS; live++)
+      abort_beside_full_context(live);
+    check_idle_registers();
+
+    // aborts that land while the readout works through a long run of short CBs
+    abort_while_draining();
+    check_idle_registers();
+  endtask
+
+  // The readout falls behind a stream of short CBs and works through them one lookup and run
+  // after another, so each abort meets it at some step of that sequence. The second round
+  // moves the aborts against the streams.
+  task automatic abort_while_draining();
+    tbr_block tbs[NUM_SLICES];
+    int c;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        tbs[s] = new_tb(s, 12 * SLOTS_PER_CTX, 32, 3, 0);
+        acquire_context(s, c);
+        tbs[s].ctx = c;
+        arm_new(tbs[s]);
+        push_interleaved(s, '{tbs[s].txns[0]});
+      end
+      wait_cycles(20 + 13 * round);
+      for (int s = 0; s < NUM_SLICES; s++)
+        abort_tb(tbs[s]);
+      for (int s = 0; s < NUM_SLICES; s++)
+        wait_context_idle(s, tbs[s].ctx);
+      wait_quiet(20000);
+    end
+    note($sformatf("[%0d] aborts in mid-readout done", cycle));
+  endtask
+
+  // With the W channel held, every slice holds a TB in every slot entry of one context while
+  // another context is aborted with two CBs written. The held TB must then drain whole.
+  task automatic abort_beside_full_context(int live_ctx);
+    tbr_block base[NUM_SLICES];
+    tbr_block full[NUM_SLICES];
+    tbr_block victim[NUM_SLICES];
+    int base_ctx;
+    int victim_ctx;
+    base_ctx = (live_ctx + 1) % CONTEXTS;
+    victim_ctx = (live_ctx + 2) % CONTEXTS;
+    w_hold = 1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      wait_context_idle(s, base_ctx);
+      wait_context_idle(s, live_ctx);
+      wait_context_idle(s, victim_ctx);
+      base[s] = new_tb(s, 2, 1053, 66, 0);
+      base[s].ctx = base_ctx;
+      arm_new(base[s]);
+      full[s] = new_tb(s, SLOTS_PER_CTX, 32 + s, 3, 0);
+      full[s].ctx = live_ctx;
+      arm_new(full[s]);
+      victim[s] = new_tb(s, 3, 60, 5, 0);
+      victim[s].ctx = victim_ctx;
+      arm_new(victim[s]);
+      push_interleaved(s, '{base[s].txns[0]});
+      push_interleaved(s, '{full[s].txns[0]});
+      push_cb(s, victim[s].txns[0], 0);
+      push_cb(s, victim[s].txns[0], 1);
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      while (victim[s].txns[0].cb_done[1] < 0)
+        wait_cycles(4);
+    wait_cycles(20);
+    for (int s = 0; s < NUM_SLICES; s++)
+      abort_tb(victim[s]);
+    wait_cycles(40);
+    w_hold = 0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_context_idle(s, victim_ctx);
+    wait_quiet(20000);
+    note($sformatf("[%0d] abort beside context %0d holding all %0d slot entries done", cycle,
+                   live_ctx, SLOTS_PER_CTX));
   endtask
 
   // Failed TBs stay live on some contexts while others are aborted in mid-TB. The failed TBs
@@ -2661,17 +2798,86 @@ module tbr_tb;
       exp_errors[s]++;
     end
 
-    // the failed TBs are retransmitted cleanly
+    retransmit_failed();
+    wait_quiet(20000);
+    check_idle_registers();
+
+    // CBs of wrong length, on every context of slice 0 and once on the other slices
+    broken_lengths();
+    retransmit_failed();
+    wait_quiet(20000);
+    check_idle_registers();
+    counters_saturate();
+    check_idle_registers();
+  endtask
+
+  // DROPPED on slice 1 and ERRORS on slice 0 run past 0xFFFF at one beat a cycle, the
+  // errors from beats without first of an armed context; that TB then passes
+  task automatic counters_saturate();
+    tbr_block tb;
+    int c;
+    tb = new_tb(0, 2, 32, 3, 0);
+    acquire_context(0, c);
+    tb.ctx = c;
+    arm_new(tb);
+    for (int k = 0; k < 32'h10000 + 3; k++) begin
+      push_loose_beat(0, c, 0, 0, 0, 0);
+      push_loose_beat(1, 15, 0, 1, 1);
+    end
+    exp_errors[0] += 32'h10000 + 3;
+    exp_dropped[1] += 32'h10000 + 3;
+    push_interleaved(0, '{tb.txns[0]});
+    while (beat_q[0].size() > 0 || beat_q[1].size() > 0)
+      wait_cycles(64);
+    wait_quiet(20000);
+    note($sformatf("[%0d] DROPPED and ERRORS driven past their saturation", cycle));
+  endtask
+
+  // the failed TBs are retransmitted cleanly
+  task automatic retransmit_failed();
+    tbr_block tb;
     wait_quiet_verdicts();
     foreach (all_tbs[i]) begin
       tb = all_tbs[i];
-      if (!tb.txns[tb.txns.size() - 1].exp_pass) begin
+      if (!tb.aborted && !tb.txns[tb.txns.size() - 1].exp_pass) begin
         arm_retransmission(tb);
         push_interleaved(tb.slice, '{tb.txns[tb.txns.size() - 1]});
       end
     end
-    wait_quiet(20000);
-    check_idle_registers();
+  endtask
+
+  // A CB cut off by the next CB's first beat right after its second beat, a CB whose first
+  // beat carries last, and a CB that runs on past its N-th beat. Each TB starts on an idle
+  // stream, so that its beats reach the slice back to back.
+  task automatic broken_lengths();
+    tbr_block tb;
+    tbr_txn t;
+    int s;
+    int kind;
+    int c;
+    for (int n = 0; n < CONTEXTS + 3; n++) begin
+      s = (n < CONTEXTS) ? 0 : n - CONTEXTS + 1;
+      kind = (n < CONTEXTS) ? 0 : n - CONTEXTS + 1;
+      tb = new_tb(s, 3, 40, 4, 0);
+      tb.plan.push_back(make_error(0, ERR_PROTOCOL, 0, 0));
+      acquire_context(s, c);
+      tb.ctx = c;
+      arm_new(tb);
+      t = tb.txns[0];
+      case (kind)
+        0: push_cb_part(s, t, 0, 0, 0, 2, 1, 0, 12);
+        1: push_cb_part(s, t, 0, 0, 0, 1, 1, 1, 12);
+        default: begin
+          push_cb_part(s, t, 0, 0, 0, 4, 1, 0, 12);
+          push_loose_beat(s, c, 0, 0, kind == 2, 0);
+          if (kind > 2)
+            push_loose_beat(s, c, 0, 0, 1, 0);
+        end
+      endcase
+      push_cb(s, t, 1);
+      push_cb(s, t, 2);
+      exp_errors[s]++;
+    end
   endtask
 
   // traffic that a reset can interrupt: several TBs per slice streaming
@@ -2858,6 +3064,7 @@ module tbr_tb;
       "workload": max_cycles = 40000;
       "latency": max_cycles = 100000;
       "credits": sink_depth = 2;
+      "errors": max_cycles = 120000;
       "random": begin
         aw_ready_pct = rng_range(40, 100);
         w_ready_pct = rng_range(40, 100);
