@@ -15,6 +15,7 @@ help:
 	@echo "make model          the Murphi models of the slot protocol (outside CI)"
 	@echo "make slice-place    tbr_slice from RTL to a placed database"
 	@echo "make top-place      tbr_top from RTL to a placed database"
+	@echo "make signoff        both levels to GDS, the sign-off command and the own checks (hours)"
 
 # run each unit testbench in turn
 unit:

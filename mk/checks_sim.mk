@@ -4,8 +4,8 @@ FOURSTATE_TOPS := tbr_slice tbr_top
 # --top tbr_slice --drop-reset rtl/slice/tbr_readout.sv:rd_last removes a reset in a copy instead
 FOURSTATE_BAD ?= --top tbr_slice --plusarg skip_core_reset
 
-SCAN_SHIFT_SLICE_NETLIST ?= build/tbr_slice/6_stitch.v
-SCAN_SHIFT_TOP_NETLIST ?= build/tbr_top/6_stitch.v
+SCAN_SHIFT_SLICE_NETLIST ?= build/tbr_slice/10_final.v
+SCAN_SHIFT_TOP_NETLIST ?= build/tbr_top/10_final.v
 # --block-model tbr_slice simulates the slices as shift registers of their traced lengths, about 5x faster
 SCAN_SHIFT_TOP_OPTIONS ?=
 SCAN_SHIFT_CASES := build/checks/scan_shift/cases

@@ -37,10 +37,10 @@ ci-lane-flow:
 	@$(call ci_lane,$(CI_FLOW_STEPS),flow)
 
 ci-function-slice:
-	signoff run signoff/tbr_slice.toml --only lock,design,bench,mutants -j 3 --out $(CI_OUT)/slice_function
+	signoff run signoff/tbr_slice.toml --only lock,design,bench,mutants,coverage -j 3 --out $(CI_OUT)/slice_function
 
 ci-function-top:
-	signoff run signoff/tbr_top.toml --only lock,design,bench,mutants -j 3 --out $(CI_OUT)/top_function
+	signoff run signoff/tbr_top.toml --only lock,design,bench,mutants,coverage -j 3 --out $(CI_OUT)/top_function
 
 ci-slice-place:
 	$(MAKE) --no-print-directory slice-place

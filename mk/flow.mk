@@ -22,6 +22,7 @@ SLICE_ORFS_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/tbr_slice/base
 SLICE_ORFS_REPORTS = $(SLICE_BUILD)/orfs/reports/asap7/tbr_slice/base
 SLICE_COMMON_TCL = flow/common/load.tcl
 SLICE_BACKEND = flow/slice/backend.mk
+SLICE_ROUTE = flow/slice/route.mk
 
 # Run a stage only when the hash of its inputs differs from its stamp.
 # The command runs in a plain subshell, because set -e is ignored where an exit status is tested.
@@ -89,22 +90,22 @@ $(SLICE_BUILD)/7_cts.sha: $(SLICE_BUILD)/6_stitch.sha slice-force
 	$(call slice_openroad,flow/common/cts.tcl,7_cts))
 
 $(SLICE_BUILD)/8_grt.sha: $(SLICE_BUILD)/7_cts.sha slice-force
-	$(call slice_stage,$@,$< flow/common/grt.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/8_grt.odb,\
+	$(call slice_stage,$@,$< flow/common/grt.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/8_grt.odb,\
 	$(call slice_openroad,flow/common/grt.tcl,8_grt))
 
 $(SLICE_BUILD)/9_route.sha: $(SLICE_BUILD)/8_grt.sha slice-force
-	$(call slice_stage,$@,$< flow/common/route.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND),$(SLICE_BUILD)/9_route.odb,\
+	$(call slice_stage,$@,$< flow/common/route.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE),$(SLICE_BUILD)/9_route.odb,\
 	$(call slice_openroad,flow/common/route.tcl,9_route))
 
 # Fill, netlist and DEF, then the GDS by the platform's stream-out
 # Repair what the extracted parasitics show, and route the touched nets again
 $(SLICE_BUILD)/9_repair.sha: $(SLICE_BUILD)/9_route.sha slice-force
-	$(call slice_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/9_repair.odb,\
+	$(call slice_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/9_repair.odb,\
 	$(call slice_openroad,flow/common/extract.tcl,9_extract); \
 	$(call slice_openroad,flow/common/repair.tcl,9_repair))
 
 $(SLICE_BUILD)/10_final.sha: $(SLICE_BUILD)/9_repair.sha slice-force
-	$(call slice_stage,$@,$< flow/common/final.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND),$(SLICE_BUILD)/tbr_slice.gds,\
+	$(call slice_stage,$@,$< flow/common/final.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE),$(SLICE_BUILD)/tbr_slice.gds,\
 	$(call slice_openroad,flow/common/final.tcl,10_final); \
 	mkdir -p $(SLICE_ORFS_RESULTS) && cp $(SLICE_BUILD)/10_final.def $(SLICE_ORFS_RESULTS)/6_final.def && \
 	$(SLICE_ORFS) do-gds >$(SLICE_BUILD)/logs/10_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/10_gds.log; false; }; \
@@ -113,14 +114,21 @@ $(SLICE_BUILD)/10_final.sha: $(SLICE_BUILD)/9_repair.sha slice-force
 # Hand-off views of the routed slice: LEF, and Liberty of each corner in a session of its own
 $(SLICE_BUILD)/views.sha: $(SLICE_BUILD)/10_final.sha slice-force
 	$(call slice_stage,$@,$< flow/slice/views.tcl $(SLICE_COMMON_TCL) $(SLICE_SDC),$(SLICE_BUILD)/views/tbr_slice_fast.lib,\
-	$(call slice_openroad,flow/slice/views.tcl,11_views_slow,TBR_VIEW_CORNER=slow CORNERS=slow); \
-	$(call slice_openroad,flow/slice/views.tcl,11_views_typical,TBR_VIEW_CORNER=typical CORNERS=typical); \
-	$(call slice_openroad,flow/slice/views.tcl,11_views_fast,TBR_VIEW_CORNER=fast CORNERS=fast))
+	$(foreach corner,slow typical fast,\
+	$(call slice_openroad,flow/slice/views.tcl,11_views_$(corner),TBR_VIEW_STAGE=10_final TBR_VIEW_DIR=$(abspath $(SLICE_BUILD))/views TBR_VIEW_CORNER=$(corner) CORNERS=$(corner));))
+
+# Views of the slice with its clock tree, so that the top can build its own tree before the
+# slice is routed. The pins and blockages are the floorplan's, as in the routed LEF.
+$(SLICE_BUILD)/cts_views.sha: $(SLICE_BUILD)/7_cts.sha $(SLICE_BUILD)/abstract.sha slice-force
+	$(call slice_stage,$@,$< flow/slice/views.tcl $(SLICE_COMMON_TCL) $(SLICE_SDC),$(SLICE_BUILD)/views_cts/tbr_slice_fast.lib,\
+	$(foreach corner,slow typical fast,\
+	$(call slice_openroad,flow/slice/views.tcl,7_views_$(corner),TBR_VIEW_STAGE=7_cts TBR_VIEW_DIR=$(abspath $(SLICE_BUILD))/views_cts TBR_VIEW_CORNER=$(corner) CORNERS=$(corner));) \
+	cp $(SLICE_BUILD)/abstract/tbr_slice.lef $(SLICE_BUILD)/views_cts/)
 
 slice-synth: $(SLICE_BUILD)/1_synth.sha
 slice-floorplan: $(SLICE_BUILD)/3_grid.sha
 slice-place: $(SLICE_BUILD)/abstract.sha
-slice-cts: $(SLICE_BUILD)/7_cts.sha
+slice-cts: $(SLICE_BUILD)/cts_views.sha
 slice-grt: $(SLICE_BUILD)/8_grt.sha
 slice-route: $(SLICE_BUILD)/9_route.sha
 slice-final: $(SLICE_BUILD)/views.sha

@@ -10,6 +10,8 @@ TOP_RTL ?= rtl/tbr_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard 
 # The slice's routed views; CI places the top on the placed slice's views instead
 TOP_SLICE_ABSTRACT ?= build/tbr_slice/views
 TOP_SLICE_STAMP ?= build/tbr_slice/views.sha
+# The routed slice's layout, merged into the top's GDS
+TOP_SLICE_GDS ?= build/tbr_slice/tbr_slice.gds
 TOP_SLICE_VIEWS = $(TOP_SLICE_ABSTRACT)/tbr_slice.lef $(TOP_SLICE_ABSTRACT)/tbr_slice_slow.lib \
 	$(TOP_SLICE_ABSTRACT)/tbr_slice_fast.lib
 TOP_SYNTH_NETLIST := $(TOP_BUILD)/1_2_yosys.v
@@ -28,6 +30,7 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/tbr_top/base
 TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/tbr_top/base
 TOP_COMMON_TCL = flow/common/load.tcl
 TOP_BACKEND = flow/top/backend.mk
+TOP_ROUTE = flow/top/route.mk
 
 # Synthesis reads the slice's Liberty as a black box, so only the slice's ports reach it.
 # The floorplan and later stages take the slice's views themselves.
@@ -88,25 +91,25 @@ $(TOP_BUILD)/7_cts.sha: $(TOP_BUILD)/6_stitch.sha top-force
 	$(call top_openroad,flow/common/cts.tcl,7_cts))
 
 $(TOP_BUILD)/8_grt.sha: $(TOP_BUILD)/7_cts.sha top-force
-	$(call top_stage,$@,$< flow/common/grt.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/8_grt.odb,\
+	$(call top_stage,$@,$< flow/common/grt.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/8_grt.odb,\
 	$(call top_openroad,flow/common/grt.tcl,8_grt))
 
 $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_grt.sha top-force
-	$(call top_stage,$@,$< flow/common/route.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND),$(TOP_BUILD)/9_route.odb,\
+	$(call top_stage,$@,$< flow/common/route.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE),$(TOP_BUILD)/9_route.odb,\
 	$(call top_openroad,flow/common/route.tcl,9_route))
 
 # Fill, netlist and DEF, then the GDS with the slice's merged in
 # Repair what the extracted parasitics show, and route the touched nets again
 $(TOP_BUILD)/9_repair.sha: $(TOP_BUILD)/9_route.sha top-force
-	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
+	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
 	$(call top_openroad,flow/common/extract.tcl,9_extract); \
 	$(call top_openroad,flow/common/repair.tcl,9_repair))
 
 $(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_repair.sha top-force
-	$(call top_stage,$@,$< flow/common/final.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND),$(TOP_BUILD)/tbr_top.gds,\
+	$(call top_stage,$@,$< flow/common/final.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE),$(TOP_BUILD)/tbr_top.gds,\
 	$(call top_openroad,flow/common/final.tcl,10_final); \
 	mkdir -p $(TOP_ORFS_RESULTS) && cp $(TOP_BUILD)/10_final.def $(TOP_ORFS_RESULTS)/6_final.def && \
-	$(TOP_ORFS) do-gds >$(TOP_BUILD)/logs/10_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/10_gds.log; false; }; \
+	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds >$(TOP_BUILD)/logs/10_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/10_gds.log; false; }; \
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $(TOP_BUILD)/tbr_top.gds)
 
 top-synth: $(TOP_BUILD)/1_synth.sha

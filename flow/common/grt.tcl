@@ -17,11 +17,13 @@ set_macro_extension $::env(TBR_MACRO_EXTENSION)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics, then route the changed nets again
+# Repair setup on global-route parasitics, then route the changed nets again
+# Hold is repaired after detailed routing instead. On the slice, the global route's estimate of
+# the gated leaf clock nets moved hold by up to 270 ps at 1,225 endpoints, and repair against it
+# had not ended after 15 minutes.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt

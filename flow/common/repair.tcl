@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 
 # Repair hold at FF, then setup at SS, and legalize the new cells
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 

@@ -14,10 +14,8 @@ export TBR_CTS_CLUSTER_DIAMETER = 40
 # Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone.
 export TBR_HOLD_MARGIN = 12
 
-# Routing
-export TBR_CLOCK_LAYERS = M4-M6
-export TBR_LAYER_ADJUSTMENT = 0.25
-export TBR_MACRO_EXTENSION = 2
-
 # Typical corner, for the hand-off views only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Routing settings, kept apart so that their changes leave the clock tree alone
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -56,6 +56,23 @@ set bank_x(0) $margin
 set bank_x(1) [expr {$margin + [snap_up [expr {$bank_width + $channel}] $site_width]}]
 set bank_x(3) [expr {$margin + [snap_down [expr {$core_width - $bank_width}] $site_width]}]
 set bank_x(2) [expr {$margin + [snap_down [expr {$core_width - 2 * $bank_width - $channel}] $site_width]}]
+
+# Move pair 1 west, a site at a time, until bank 2's pin edge lies near the start of a routing
+# gcell and at least 1.5 um from either edge of a detailed-routing worker (seven gcells), as
+# bank 0's does. With the edge 0.42 um into a gcell, and again with it 0.1 um past a worker's
+# edge, the detailed router found no path to eleven of bank 2's pins (DRT-0255).
+set gcell $::env(TBR_ROUTING_GCELL)
+set worker [expr {7 * $gcell}]
+proc pin_edge_clear {x gcell worker} {
+    set edge [expr {$x + 1e-6}]
+    set into_worker [expr {fmod($edge, $worker)}]
+    return [expr {fmod($edge, $gcell) <= $::env(TBR_PIN_GCELL_OFFSET) && $into_worker >= $::env(TBR_PIN_WORKER_OFFSET) && $into_worker <= $worker - $::env(TBR_PIN_WORKER_OFFSET)}]
+}
+while {![pin_edge_clear [expr {$bank_x(2) + $bank_width}] $gcell $worker]} {
+    set bank_x(2) [expr {$bank_x(2) - $site_width}]
+    set bank_x(3) [expr {$bank_x(3) - $site_width}]
+}
+
 foreach bank $banks {
     lassign $bank index inst
     set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]

@@ -12,10 +12,5 @@ export TBR_CTS_CLUSTER_SIZE = 20
 export TBR_CTS_CLUSTER_DIAMETER = 40
 export TBR_HOLD_MARGIN = 10
 
-# Routing
-export TBR_CLOCK_LAYERS = M4-M7
-export TBR_LAYER_ADJUSTMENT = 0.25
-export TBR_MACRO_EXTENSION = 2
-
-# The slice's layout, merged into the top's GDS
-export ADDITIONAL_GDS = $(TBR_SLICE_ABSTRACT)/tbr_slice.gds
+# Routing settings, kept apart so that their changes leave the clock tree alone
+include $(dir $(DESIGN_CONFIG))route.mk
