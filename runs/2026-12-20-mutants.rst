@@ -15,6 +15,8 @@ top, after the third round         25 of 30  pass          miss, on a tree with 
 top, ``e25c96b``                   28 of 30  16 of 20      pass
 slice, ``e25c96b``                 22 of 30  16 of 20      miss
 slice, with the abort sequences    22 of 30  16 of 20      miss
+slice, ``e3bbd7e``                 25 of 30  16 of 20      miss
+top, ``e3bbd7e``                   28 of 30  17 of 20      pass
 =================================  ========  ============  ===========================
 
 The slice draw's survivors, and what is known of each:
@@ -36,6 +38,30 @@ The slice draw's survivors, and what is known of each:
   start, and 28, ``tbr_page_alloc.sv`` line 61, the pages doomed at a
   verdict or abort: not yet understood.
 
-The slice draw stays open in signoff/pending. The next round should trace
-what each of 0, 5, 13, 23, 25 and 28 changes at the slice's ports before
-writing more stimulus.
+Commit ``e3bbd7e`` added stimulus inside the existing runs: CBs cut by the
+next CB's first beat, CBs that end early or run past their beat count, a
+context holding every slot entry while another is aborted beside it, aborts
+during long runs of short CBs, and a retransmission that leaves one page free
+while W is held. It caught 23 (a CB cut after two beats hangs the run), 25
+(the abort beside a context holding all its slots leaves one of its CBs
+undrained) and 28 (a page still tagged with a failed TB's context is swept).
+The survivors 0, 5, 12, 13 and 18 were traced to the ports, and none of them
+changes what a port shows under the interface document:
+
+* 0: after an abort every slot of the context loses ``in_use``, and only a
+  table write sets it again, which also clears ``good``, so the stale bit is
+  never read.
+* 5: the corrupted bit of the saved state is overwritten in the next cycle,
+  and in that cycle the next word takes the running state. It shows only
+  with ``scan_en`` at 1, which the bench holds at 0.
+* 12: a TB's first CB masks the residue, and every later CB reads only what
+  the CB before it in the same TB wrote.
+* 13: every ring word is read at most once before it is written again, so
+  the extra write changes only bytes under zero strobes, which the interface
+  document leaves undefined.
+* 18: ``read_addr`` resets to 0 and address 0 reads as zero, so
+  ``cfg_rdata`` is the same either way.
+
+signoff's proof did not finish within its time limit for any of them, so
+they count as survivors, and the slice draw stays open in signoff/pending at
+25 of 30.

@@ -1,12 +1,12 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Times are
-2026-12-20 UTC. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
+Each row is a run of the flow that decided something. Times are UTC, on
+2026-12-20 up to the row at 20:39 and on 2026-12-21 after it. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
 ideal clocks before the clock tree, 30 ps setup and 8 ps hold uncertainty and
 5% derates. Utilization is standard-cell area over the core less the macros
-(the specification's definition). Overflow and DRC counts need global and
-detailed routing, which no run has reached yet.
+(the specification's definition). Overflow is global routing's; no run has
+finished detailed routing, so there is no DRC count yet.
 
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC    Cells   Notes and record
@@ -20,9 +20,29 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 19:25  tbr_top    aef75c1  placement  +0.5      0       -4.9       --        --     55,539  493.5 x 223.0 um, 28.9%, north strip 33.6%
 20:14  tbr_slice  2bef0fe  placement  +54.3     0       -16.1      --        --     30,829  fresh checkout; 39.7%, 112.05 x 156.33 um
 20:39  tbr_top    2bef0fe  placement  -8.6      -0.044  -4.9       --        --     55,485  fresh checkout; 28.9%, north strip 33.6%
+22:35  tbr_slice  057b338  tree       +2.1      0       +12.0      --        --     --      trial on the 2bef0fe placement; chains
+                                                                                            by clock net: 1,282 hold buffers, not
+                                                                                            4,290 (2026-12-21-slice-route)
+22:47  tbr_slice  057b338  glob. rt.  +1.5      0       +9.2       0         --     --      same trial, global route
+23:40  tbr_slice  057b338  det. rt.   -1.5      -0.002  -116.7     0         --     --      figures at global route; DRT-0255 on
+                                                                                            bank 2's pins (2026-12-21-slice-route)
+23:58  tbr_top    057b338  tree       --        --      --         --        --     --      placed slice views: 2.7 ns of skew,
+                                                                                            stopped (2026-12-21-top-cts-placed-views)
+00:22  tbr_slice  303e07d  det. rt.   -15.2     -0.057  +6.0       0         --     --      macro extension 2: DRT-0255 again
+00:58  tbr_slice  303e07d  det. rt.   --        --      --         0         --     --      bank 2 pins 0.10 um into a gcell:
+                                                                                            DRT-0255 again
+01:43  tbr_slice  dc5788a  det. rt.   -23.8     -2.536  -264.4     0         --     --      pair 1 2.0 um west; hold at global
+                                                                                            route from gated clock nets; DRT-0255
+01:50  tbr_top    dc5788a  placement  -149.6    -1.796  -5.0       --        --     56,020  slice clock tree views; 29.1%
+02:05  tbr_top    dc5788a  tree       -198.6    -137.3  +7.7       --        --     --      850 ps insertion; global route stops
+                                                                                            at DRT-0073 (2026-12-21-top-backend)
+02:40  tbr_slice  dc5788a  det. rt.   +2.4      0       -7.1       0         --     30,812  soft blockage over the centre column;
+                                                                                            placed +46.5 ps, 39.7%; DRT-0255
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
-TNS is in ns. The placements before commits ``e230766`` (slice flow) and
+TNS is in ns. For a run that stopped in detailed routing, slack is that of
+global route. The runs after ``dc5788a`` changed ``flow/slice/floorplan.tcl``
+in the working tree before commit, as the slice's record says. The placements before commits ``e230766`` (slice flow) and
 ``aef75c1`` (top flow) ran the flow scripts from the working tree before
 those scripts were first committed, so the commit named for them is that of
 the RTL. The last two rows ran ``make slice-place top-place`` in a fresh

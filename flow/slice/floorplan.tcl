@@ -57,18 +57,22 @@ set bank_x(1) [expr {$margin + [snap_up [expr {$bank_width + $channel}] $site_wi
 set bank_x(3) [expr {$margin + [snap_down [expr {$core_width - $bank_width}] $site_width]}]
 set bank_x(2) [expr {$margin + [snap_down [expr {$core_width - 2 * $bank_width - $channel}] $site_width]}]
 
-# Move pair 1 west, a site at a time, until bank 2's pin edge lies near the start of a routing
-# gcell and at least 1.5 um from either edge of a detailed-routing worker (seven gcells), as
-# bank 0's does. With the edge 0.42 um into a gcell, and again with it 0.1 um past a worker's
-# edge, the detailed router found no path to eleven of bank 2's pins (DRT-0255).
-set gcell $::env(TBR_ROUTING_GCELL)
-set worker [expr {7 * $gcell}]
-proc pin_edge_clear {x gcell worker} {
-    set edge [expr {$x + 1e-6}]
-    set into_worker [expr {fmod($edge, $worker)}]
-    return [expr {fmod($edge, $gcell) <= $::env(TBR_PIN_GCELL_OFFSET) && $into_worker >= $::env(TBR_PIN_WORKER_OFFSET) && $into_worker <= $worker - $::env(TBR_PIN_WORKER_OFFSET)}]
+# Move pair 1 west a site at a time until no M3 or M5 track crosses bank 2's pin column, as on
+# banks 0 and 1. With an M5 track through its pins, the detailed router found no path to eleven
+# of bank 2's pins (DRT-0255) in four floorplans, while bank 3, whose pins face the other way,
+# routed.
+proc tracks_cross {block layer x0 x1} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach x [$grid getGridX] {
+        if {$x >= [ord::microns_to_dbu $x0] && $x <= [ord::microns_to_dbu $x1]} {
+            return 1
+        }
+    }
+    return 0
 }
-while {![pin_edge_clear [expr {$bank_x(2) + $bank_width}] $gcell $worker]} {
+set pin_depth $::env(TBR_BANK_PIN_DEPTH)
+while {[tracks_cross $block M3 [expr {$bank_x(2) + $bank_width - $pin_depth}] [expr {$bank_x(2) + $bank_width}]] ||
+       [tracks_cross $block M5 [expr {$bank_x(2) + $bank_width - $pin_depth}] [expr {$bank_x(2) + $bank_width}]]} {
     set bank_x(2) [expr {$bank_x(2) - $site_width}]
     set bank_x(3) [expr {$bank_x(3) - $site_width}]
 }
@@ -117,7 +121,9 @@ foreach bus {dec_data dec_cb rd_data rd_strb rd_addr vd_addr cfg_wdata cfg_rdata
 }
 
 # Put the clock at the centre of the north edge, ahead of the others
-place_pin -pin_name core_clk -layer M5 -location [list [expr {[snap_up [expr {$die_width / 2}] 0.048] + 0.012}] $die_height] -pin_size {0.048 0.4} -force_to_die_boundary
+# It keeps the size of the other pins: at 0.4 um deep into the slice's blockage, the top's router
+# found no access point for it (DRT-0073).
+place_pin -pin_name core_clk -layer M5 -location [list [expr {[snap_up [expr {$die_width / 2}] 0.048] + 0.012}] $die_height] -pin_size {0.024 0.084} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Route signals on M2 to M6

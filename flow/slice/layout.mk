@@ -9,11 +9,8 @@ export TBR_PIN_CHANNEL = 14.0
 export TBR_CENTRE_COLUMN = 15.0
 export TBR_NORTH_BAND = 12.0
 export TBR_MACRO_HALO = 1.0
-# The router's gcell (0.57 um), the furthest into one that bank 2's pin edge may lie, and the
-# least distance from either edge of a detailed-routing worker (seven gcells) to that pin edge
-export TBR_ROUTING_GCELL = 0.57
-export TBR_PIN_GCELL_OFFSET = 0.14
-export TBR_PIN_WORKER_OFFSET = 1.5
+# Width of the banks' signal pins, which lie on the bank's edge
+export TBR_BANK_PIN_DEPTH = 0.024
 export TBR_UTIL_BAND = 36 44
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,62 @@
+Top on the slice's clock tree views
+===================================
+
+The top was placed, stitched and given its clock tree on the slice's views
+from the slice's clock tree stage (``build/tbr_slice/views_cts``, written
+with placement wire estimates), commit ``dc5788a``. In those views each
+slice's ``core_clk`` pin reads 15.9 fF, and the clock tree paths inside the
+slice 226 to 378 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Cells
+   * - Placement, ideal clocks
+     - -149.6
+     - -1.80
+     - -5.0
+     - 56,020
+   * - Clock tree, after repair
+     - -198.6
+     - -137.3
+     - +7.7
+     - --
+
+Utilization at placement is 29.1% of the core less the macros, 34.0% in the
+north strip, with 7.8% SLVT cells. Stitching made three core_clk chains of
+5,676 and 5,677 flops and one reg_clk chain of 83 flops.
+
+The clock tree is the cause of the setup loss. The top's registers are
+clocked about 850 ps after the clock port, the slices' clock pins about
+320 ps after it:
+
+.. code-block:: text
+
+    854.68 source latency u_reg_block.cfg_valid[3]$_SDFF_PN0_/CLK ^
+   -320.53 target latency u_slice3/core_clk ^
+
+The tree builder puts the 211 clock gates and the four slices on its macro
+tree, clustered four at a time over up to 313 um, and then delays the
+register tree with chains of ``delaybuf_*`` buffers to meet the slices'
+internal latency. With 5% derates on 850 ps of tree the loss is about 85 ps
+on every path before any skew. A register tree without the clock gates on
+the macro tree, or the slices' pins hung on the register tree after it is
+built, as the SRAMs are, is the next thing to try.
+
+Global routing stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice0/core_clk (tbr_slice).
+
+The slice's ``core_clk`` pin is 0.048 x 0.4 um on M5 at its north edge,
+while every other pin is 0.024 x 0.084 um, and the slice's LEF blocks M1 to
+M6 over the whole slice, pins included. Over 3,000 pins had access points
+before the error stopped the run, so the clock pin's depth into the
+obstruction is the likely cause, not yet confirmed. The fix to try is a
+clock pin of the same size as the others in the slice's floorplan. No
+routing, GDS or whole sign-off run of the top was made.

@@ -12,39 +12,49 @@ descriptor scheduler, the DMA gather and the register port.
 ![tbr_top placed: four slices in a row under the north strip](runs/tbr_top_place.png)
 
 The design is not signed off. Both levels are placed at full size on their
-designed floorplans, and the bench passes on the RTL; the clock tree,
-routing, GDS, the whole sign-off run and the two late changes are the next
-work. Every open sign-off item stands in [signoff/pending](signoff/pending)
-with its figure.
+designed floorplans, with scan chains stitched and clock trees built, and the
+bench passes on the RTL with coverage and mutation checks in CI. Neither
+level is routed yet: the slice's detailed route stops on eleven pins of one
+SRAM bank (runs/2026-12-21-slice-route.rst), and the top's global route
+stops on the slices' clock pin (runs/2026-12-21-top-backend.rst), so there
+is no GDS and no whole sign-off run. Every open sign-off item stands in
+[signoff/pending](signoff/pending) with its figure.
+
+The RTL is frozen at commit `3471806`. After freeze an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit.
 
 ## Targets and measured results
 
-Flow figures come from `make slice-place top-place` in a fresh checkout of
-commit `2bef0fe` (runs of 2026-12-20 at 20:14 and 20:39 UTC, listed in
-[runs/index.rst](runs/index.rst)); slack before the clock tree is with ideal
-clocks. Function figures come from signoff's bench and mutation checks on
-commit `e25c96b` (RTL unchanged since `10c3eaa` but for `e44e235`, which gives the slot counters their width from one constant; the bench passes all twelve runs after it, at 490 beats per 1,000 cycles).
+Slice figures come from the slice flow of commit `dc5788a` with the
+floorplan change that followed it (runs of 2026-12-21 from 01:43 UTC), top
+figures from the top flow of the same commit on the slice's clock tree views
+(runs/2026-12-21-top-backend.rst). Slack before the clock tree is with ideal
+clocks. Function figures come from signoff's bench, coverage and mutation
+checks on commit `e3bbd7e`. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice +54.3 ps, top -8.6 ps (TNS -0.044 ns) after placement | open: no clock tree or routing; top path into the staging SRAMs |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice -16.1 ps, top -4.9 ps before the clock tree | open: no hold repair yet |
-| reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's crossings and size checks pass on the top placed at 18:50 (flow scripts before `aef75c1`) | open: no whole run |
-| Sustained input rate | >= 490 beats per 1,000 cycles | 490 in signoff's bench run; 490, 490, 490, 486, 492 at bench seeds 1 to 5 | met at the default seed, no margin |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice +1.6 ps after its clock tree, +2.4 ps at global route; top -198.6 ps after its clock tree (TNS -137.3 ns) | open: not routed; the top's tree puts its registers 850 ps after the clock port |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +4.6 ps after its tree, -7.1 ps at global route; top +7.7 ps after its tree | open: hold is repaired after detailed routing, which neither level has passed |
+| reg_clk 250 MHz, asynchronous | crossings bounded and listed | `signoff run --early` on the top's clock tree database: sdc, constrained and exceptions pass in both modes (72,630 endpoints) | open: no whole run |
+| Sustained input rate | >= 490 beats per 1,000 cycles | 490 in signoff's bench run; 486 to 492 at bench seeds 1 to 5 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
 | Slice utilization | 46% routed | 39.7% at placement | open: not routed |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 223.0 um (2.21 : 1) | met in the floorplan |
-| Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch | open: not routed |
-| SLVT share | <= 32% per level | slice 9.0%, top 6.3% of placed cells | met at placement |
-| Static IR drop | 0.75% slice, 2.25% top | not run | open |
-| Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,829 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
-| Top's own logic | about 15,000 cells | 35,534 synthesized (`tbr_top` alone) | measured size, above plan |
-| Whole design | about 111,000 placed cells and 24 SRAMs | 178,801 placed cells (4 x 30,829 + 55,485) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | every flop is SDFHx1 with SE on `scan_en`; chains not stitched, shift not simulated | open |
+| Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch cover 33.5% of the die's width | open: not routed |
+| SLVT share | <= 32% per level | slice 9.0%, top 7.8% of placed cells | met at placement |
+| Static IR drop | 0.75% slice, 2.25% top | not run; the top's feed points under the chip grid's pads are generated (signoff/tbr_top_feed.toml) | open |
+| Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,812 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
+| Top's own logic | about 15,000 cells | 46,470 synthesized (`tbr_top` alone), 43,034 without buffers and ties, 17,113 of them flops; 56,020 placed | measured size, above plan; signoff's size check passes (at most 45,000) |
+| Whole design | about 111,000 placed cells and 24 SRAMs | 179,268 placed cells (4 x 30,812 + 56,020) and 24 SRAMs | measured size, above plan |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains of 5,676 and 5,677 and 1 reg_clk chain of 83; shift simulated through all 20 chains of the stitched top with four slice netlists | met on the stitched netlists; not yet on routed ones |
+| No control output unknown after reset | four-state simulation | slice passes; top passes after `axi_wlast` got a reset (commit `3471806`) | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
-| Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control | met |
-| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 22 of 30; 16 of 20 in control | open: survivors need better tests |
+| Coverage | 90% of lines and branches | top 99.90% and 99.60%, slice 100% and 100% | met, in CI |
+| Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 17 of 20 in control | met |
+| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30; 16 of 20 in control | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
@@ -57,11 +67,16 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: `make test` |
-| `make test` | unit benches, signoff's lock, design, bench and mutation checks of both levels, the slice flow to placement, `signoff run --early` on both levels, the floorplan check |
+| `make test` | unit benches, signoff's lock, design, bench, mutation and coverage checks of both levels, the slice flow to placement, `signoff run --early` on both levels, the floorplan check |
 | `make unit` | unit benches of the packer, the slice and the top |
 | `make bench` | the top-level bench, every run (`RUN=name`, `BENCH_SEED=n`) |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make slice-place`, `make top-place` | each level from RTL to a placed database under `build/` |
+| `make slice-final`, `make top-final` | each level to its routed database, GDS and, for the slice, its views for the top |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
+| `make scan-shift-slice`, `make scan-shift-top` | a pattern shifted through every scan chain of a netlist (`-bad` twins must fail) |
+| `make fourstate` | Icarus four-state simulation of both levels after reset (`fourstate-bad` must fail) |
+| `make layout-figures-slice`, `make layout-figures-top`, `make flat-timing` | utilization, channels, SLVT, M7 blockages, skew, IR split and flat timing (`-bad` twins must fail) |
 
 `make test` runs three lanes side by side (the slice's checks with the
 unit benches, the top's checks, and the flow) and takes about 35 minutes on
