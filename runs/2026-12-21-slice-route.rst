@@ -30,38 +30,45 @@ Detailed routing stopped three times in its first pass:
 
 Every failing pin was one of bank 2's, eleven or twelve each time. Bank 2
 is mirrored (MY), so its pins lie on its east edge, facing the channel it
-shares with bank 3. The loads of the failing nets sat in the centre column
-west of the bank, and their guides reached the pins around or over the bank.
-Three floorplans failed alike:
+shares with bank 3. The loads of the failing nets sat west of the bank, and
+their guides came over the bank on M6 and dropped to the pin in the gcell
+that holds it. Four floorplans failed alike:
 
 .. list-table::
    :header-rows: 1
 
-   * - Bank 2's pin edge
-     - Into its 0.57 um gcell
-     - Into its 3.99 um routing worker
+   * - Floorplan
+     - Bank 2's pin edge
+     - Tracks through its pins
      - Pins without a path
-   * - 80.224 um (as planned)
-     - 0.42 um
-     - 0.42 um
+   * - as planned
+     - 80.224 um
+     - M3 80.217, M5 80.220
      - 11
-   * - 79.900 um (pair 1 moved six sites west)
-     - 0.10 um
-     - 0.10 um
+   * - pair 1 six sites west
+     - 79.900 um
+     - M3 79.893, M5 79.884
      - 11
-   * - 78.226 um (pair 1 moved 2.0 um west)
-     - 0.14 um
-     - 2.42 um
+   * - pair 1 2.0 um west
+     - 78.226 um
+     - M5 78.204
      - 12
+   * - as planned, soft blockage over the centre column
+     - 80.224 um
+     - M3 80.217, M5 80.220
+     - 11
 
 A macro extension of two gcells at global route, tried with the first
-floorplan, changed nothing either. Bank 0, also mirrored, routed every time.
-The cause inside the router was not found. The floorplan now keeps the banks
-where they were planned and puts a soft placement blockage over the centre
-column between the pairs, where no bank has pins, so that every cell that
-talks to a bank sits in a pin channel, the south band or the north band.
-Placement with the blockage gave +46.5 ps of setup at SS and 39.7%
-utilization, against +54.3 ps and 39.7% without it.
+floorplan, changed nothing either. With the centre column empty the loads
+moved just south of it, and the guides still came over the bank. Bank 0,
+also mirrored, routed every time; its pins (17.776 to 17.800 um) have an M3
+track through them but no M5 track, and neither has bank 1's. The cause
+inside the router was not found. The floorplan now moves pair 1 west a site
+at a time until no M3 or M5 track crosses bank 2's pin column, which took
+one site (pins from 80.146 to 80.170 um), and drops the blockage. With the
+blockage the slice had placed at +46.5 ps of setup and 39.7% utilization,
+and reached global route with no overflow, +2.4 ps of setup and -7.1 ps of
+hold.
 
 Gated clock nets at global route
 --------------------------------
