@@ -78,8 +78,8 @@ $(SLICE_BUILD)/5_place.sha: $(SLICE_BUILD)/4_scan.sha slice-force
 # Timing views for the top, one corner a session
 $(SLICE_BUILD)/abstract.sha: $(SLICE_BUILD)/5_place.sha slice-force
 	$(call slice_stage,$@,$< flow/slice/abstract.tcl $(SLICE_COMMON_TCL) $(SLICE_SDC),$(SLICE_BUILD)/abstract/tbr_slice_fast.lib,\
-	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_slow,TBR_VIEW_CORNER=slow CORNERS=slow); \
-	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_fast,TBR_VIEW_CORNER=fast CORNERS=fast))
+	$(foreach corner,slow typical fast,\
+	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_$(corner),TBR_VIEW_CORNER=$(corner) CORNERS=$(corner));))
 
 $(SLICE_BUILD)/6_stitch.sha: $(SLICE_BUILD)/5_place.sha slice-force
 	$(call slice_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/6_stitch.odb,\
