@@ -62,13 +62,28 @@ A macro extension of two gcells at global route, tried with the first
 floorplan, changed nothing either. With the centre column empty the loads
 moved just south of it, and the guides still came over the bank. Bank 0,
 also mirrored, routed every time; its pins (17.776 to 17.800 um) have an M3
-track through them but no M5 track, and neither has bank 1's. The cause
-inside the router was not found. The floorplan now moves pair 1 west a site
-at a time until no M3 or M5 track crosses bank 2's pin column, which took
-one site (pins from 80.146 to 80.170 um), and drops the blockage. With the
-blockage the slice had placed at +46.5 ps of setup and 39.7% utilization,
-and reached global route with no overflow, +2.4 ps of setup and -7.1 ps of
-hold.
+track through them but no M5 track, and bank 1's have neither.
+
+The fifth floorplan moved pair 1 one site west, so that no M3 or M5 track
+crossed bank 2's pins (80.146 to 80.170 um), and dropped the blockage. Bank
+2 then routed, and for the first time the first pass went past 40% with no
+DRT-0255, but near its end one pin of bank 3 failed:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_ring.g_bank\[3\].u_bank.rdata\[2\]
+       in worker of routeBox ( 91770 55860 ) ( 95760 59850 ).
+
+Moved with bank 2, bank 3's pins (94.176 to 94.200 um) had both an M3 and
+an M5 track through them; where planned (94.230 um) they had only an M5
+track and routed. The cause inside the router was not found. The floorplan
+now moves banks 2 and 3 each west, a site at a time, until no M3 or M5
+track crosses their pin columns: bank 2 by one site and bank 3 by four,
+which leaves their pin channel 13.84 um wide. That run was in progress when
+this record was written. With the blockage the slice had placed at +46.5 ps
+of setup and 39.7% utilization, and reached global route with no overflow,
++2.4 ps of setup and -7.1 ps of hold; the fifth floorplan placed at +11.0
+ps, and reached global route at -0.3 ps and -34.0 ps.
 
 Gated clock nets at global route
 --------------------------------

@@ -38,6 +38,8 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             at DRT-0073 (2026-12-21-top-backend)
 02:40  tbr_slice  dc5788a  det. rt.   +2.4      0       -7.1       0         --     30,812  soft blockage over the centre column;
                                                                                             placed +46.5 ps, 39.7%; DRT-0255
+03:15  tbr_slice  a6d027a  det. rt.   -0.3      -0.000  -34.0      0         --     30,834  no track through bank 2's pins: bank 2
+                                                                                            routes, one pin of bank 3 fails
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

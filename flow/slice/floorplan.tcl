@@ -57,10 +57,9 @@ set bank_x(1) [expr {$margin + [snap_up [expr {$bank_width + $channel}] $site_wi
 set bank_x(3) [expr {$margin + [snap_down [expr {$core_width - $bank_width}] $site_width]}]
 set bank_x(2) [expr {$margin + [snap_down [expr {$core_width - 2 * $bank_width - $channel}] $site_width]}]
 
-# Move pair 1 west a site at a time until no M3 or M5 track crosses bank 2's pin column, as on
-# banks 0 and 1. With an M5 track through its pins, the detailed router found no path to eleven
-# of bank 2's pins (DRT-0255) in four floorplans, while bank 3, whose pins face the other way,
-# routed.
+# Move banks 2 and 3 west, a site at a time each, until no M3 or M5 track crosses the column of
+# their pins. Runs with an M5 track through bank 2's pins, and one with M3 and M5 tracks through
+# bank 3's, stopped in detailed routing with no path to some of those pins (DRT-0255).
 proc tracks_cross {block layer x0 x1} {
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     foreach x [$grid getGridX] {
@@ -70,10 +69,14 @@ proc tracks_cross {block layer x0 x1} {
     }
     return 0
 }
+proc pins_clear {block x0 x1} {
+    return [expr {![tracks_cross $block M3 $x0 $x1] && ![tracks_cross $block M5 $x0 $x1]}]
+}
 set pin_depth $::env(TBR_BANK_PIN_DEPTH)
-while {[tracks_cross $block M3 [expr {$bank_x(2) + $bank_width - $pin_depth}] [expr {$bank_x(2) + $bank_width}]] ||
-       [tracks_cross $block M5 [expr {$bank_x(2) + $bank_width - $pin_depth}] [expr {$bank_x(2) + $bank_width}]]} {
+while {![pins_clear $block [expr {$bank_x(2) + $bank_width - $pin_depth}] [expr {$bank_x(2) + $bank_width}]]} {
     set bank_x(2) [expr {$bank_x(2) - $site_width}]
+}
+while {![pins_clear $block $bank_x(3) [expr {$bank_x(3) + $pin_depth}]]} {
     set bank_x(3) [expr {$bank_x(3) - $site_width}]
 }
 

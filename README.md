@@ -14,10 +14,11 @@ descriptor scheduler, the DMA gather and the register port.
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans, with scan chains stitched and clock trees built, and the
 bench passes on the RTL with coverage and mutation checks in CI. Neither
-level is routed yet: the slice's detailed route stops on eleven pins of one
-SRAM bank (runs/2026-12-21-slice-route.rst), and the top's global route
-stops on the slices' clock pin (runs/2026-12-21-top-backend.rst), so there
-is no GDS and no whole sign-off run. Every open sign-off item stands in
+level is routed yet. The slice's detailed route stopped on pins of SRAM
+banks 2 and 3 in five floorplans (runs/2026-12-21-slice-route.rst), and the
+top's global route stopped on the slices' clock pin
+(runs/2026-12-21-top-backend.rst), so there is no GDS and no whole sign-off
+run. Every open sign-off item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit `3471806`. After freeze an RTL change needs a
@@ -26,12 +27,14 @@ commit.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `dc5788a` with the
-floorplan change that followed it (runs of 2026-12-21 from 01:43 UTC), top
-figures from the top flow of the same commit on the slice's clock tree views
-(runs/2026-12-21-top-backend.rst). Slack before the clock tree is with ideal
+Slice figures come from the slice flow of commit `dc5788a` with a soft
+blockage over the centre column (the run of 2026-12-21 at 02:40 UTC in
+[runs/index.rst](runs/index.rst)), the last slice run that reached global
+route with figures for every stage; the floorplan has changed since, as the
+slice's record says. Top figures come from the top flow of the same commit on
+the slice's clock tree views (runs/2026-12-21-top-backend.rst). Slack before the clock tree is with ideal
 clocks. Function figures come from signoff's bench, coverage and mutation
-checks on commit `e3bbd7e`. Runs are listed in [runs/index.rst](runs/index.rst).
+checks on commit `e3bbd7e`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
