@@ -53,10 +53,42 @@ Global routing stopped in pin access:
 
    [ERROR DRT-0073] No access point for u_slice0/core_clk (tbr_slice).
 
-The slice's ``core_clk`` pin is 0.048 x 0.4 um on M5 at its north edge,
-while every other pin is 0.024 x 0.084 um, and the slice's LEF blocks M1 to
-M6 over the whole slice, pins included. Over 3,000 pins had access points
-before the error stopped the run, so the clock pin's depth into the
-obstruction is the likely cause, not yet confirmed. The fix to try is a
-clock pin of the same size as the others in the slice's floorplan. No
-routing, GDS or whole sign-off run of the top was made.
+The slice's ``core_clk`` pin was then 0.048 x 0.4 um on M5 at its north
+edge, while every other pin is 0.024 x 0.084 um, and the slice's LEF blocks
+M1 to M6 over the whole slice, pins included. The slice's floorplan now gives
+the clock pin the size of the others, and the top was run again from its
+floorplan on the new views (commit ``a6d027a``, 03:00 to 03:40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Cells
+   * - Placement, ideal clocks
+     - -86.9
+     - -11.2
+     - -5.6
+     - 55,929
+   * - Clock tree, after repair
+     - -192.3
+     - -99.6
+     - +8.6
+     - --
+
+Global routing stopped at the same place, so the pin's size was not the
+cause:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice0/core_clk (tbr_slice).
+
+The pin now lies 0.084 um deep, wholly inside the M5 obstruction that
+``write_abstract_lef -bloat_occupied_layers`` draws over the slice, and the
+router finds no access to it. The slice's other pins lie inside the same
+obstruction; the error stops the run at the first pin, so whether they fail
+too is not known. An abstract whose obstructions stop short of the pins is
+the next thing to try. No routing, GDS or whole sign-off run of the top was
+made.

@@ -40,6 +40,8 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             placed +46.5 ps, 39.7%; DRT-0255
 03:15  tbr_slice  a6d027a  det. rt.   -0.3      -0.000  -34.0      0         --     30,834  no track through bank 2's pins: bank 2
                                                                                             routes, one pin of bank 3 fails
+03:40  tbr_top    a6d027a  tree       -192.3    -99.6   +8.6       --        --     55,929  clock pin of the size of the others;
+                                                                                            DRT-0073 again (2026-12-21-top-backend)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
