@@ -9,7 +9,7 @@ layer 2. It is built in ASAP7 at 1.0 GHz as four identical hardened slices
 (`tbr_slice`, one per decoder) under a top (`tbr_top`) that holds the
 descriptor scheduler, the DMA gather and the register port.
 
-![tbr_top placed: four slices in a row under the north strip](runs/tbr_top_place.png)
+![tbr_top placed (commit a6d027a, density map): four slices in a row under the north strip](runs/tbr_top_place.png)
 
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans, with scan chains stitched and clock trees built, and the
