@@ -78,6 +78,37 @@ floorplan on the new views (commit ``a6d027a``, 03:00 to 03:40):
      - +8.6
      - --
 
+``make layout-figures-top`` on that clock tree database (placement wire
+estimates, SS) measured the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of core_clk
+     - Pins
+     - Insertion (ps)
+     - Skew (ps)
+   * - registers
+     - 17,030
+     - 700.9 to 930.7
+     - 229.7
+   * - SRAMs
+     - 4
+     - 332.2 to 751.9
+     - 419.7
+   * - slices
+     - 4
+     - 381.8 to 441.9
+     - 60.1
+
+The SRAMs spread because the script that hangs their clock pins on the
+tree picks the nearest net that drives a buffer, and that was a leaf net
+for ``u_staging_odd`` (``clknet_leaf_101_core_clk_regs``) and a net of the
+macro tree, which serves the clock gates and the slices, for both queue
+SRAMs (``clknet_3_5_0_core_clk``). It has to keep to the register tree and
+to nets a level ahead of its leaves. reg_clk reaches its 83 registers in
+76.7 to 79.0 ps.
+
 Global routing stopped at the same place, so the pin's size was not the
 cause:
 
