@@ -27,19 +27,17 @@ commit.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `dc5788a` with a soft
-blockage over the centre column (the run of 2026-12-21 at 02:40 UTC in
-[runs/index.rst](runs/index.rst)), the last slice run that reached global
-route with figures for every stage; the floorplan has changed since, as the
-slice's record says. Top figures come from the top flow of commit `a6d027a`
+Slice figures come from the slice flow of commit `49af301` (the run of
+2026-12-21 at 03:50 UTC in [runs/index.rst](runs/index.rst)), whose detailed
+route was still running when this table was written. Top figures come from the top flow of commit `a6d027a`
 on the slice's clock tree views (runs/2026-12-21-top-backend.rst). Slack
 before the clock tree is with ideal clocks. Function figures come from signoff's bench, coverage and mutation
 checks on commit `e3bbd7e`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice +1.6 ps after its clock tree, +2.4 ps at global route; top -192.3 ps after its clock tree (TNS -99.6 ns) | open: not routed; the top's tree puts its registers about 755 ps after the clock port |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +4.6 ps after its tree, -7.1 ps at global route; top +8.6 ps after its tree | open: hold is repaired after detailed routing, which neither level has passed |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice +1.3 ps after its clock tree, -11.1 ps at global route; top -192.3 ps after its clock tree (TNS -99.6 ns) | open: not routed; the top's tree puts its registers about 755 ps after the clock port |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice -5.5 ps after its tree, -209.3 ps at global route, from gated clock nets; top +8.6 ps after its tree | open: hold is repaired after detailed routing, which neither level has passed |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | `signoff run --early` on the top's clock tree database: sdc, constrained and exceptions pass in both modes (72,630 endpoints) | open: no whole run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 in signoff's bench run; 486 to 492 at bench seeds 1 to 5 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
@@ -49,9 +47,9 @@ checks on commit `e3bbd7e`.
 | Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch cover 33.5% of the die's width | open: not routed |
 | SLVT share | <= 32% per level | slice 9.0%, top 7.7% of placed cells | met at placement |
 | Static IR drop | 0.75% slice, 2.25% top | not run; the top's feed points under the chip grid's pads are generated (signoff/tbr_top_feed.toml) | open |
-| Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,812 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
+| Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,817 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 46,470 synthesized (`tbr_top` alone), 43,034 without buffers and ties, 17,113 of them flops; 55,929 placed | measured size, above plan; signoff's size check passes (at most 45,000) |
-| Whole design | about 111,000 placed cells and 24 SRAMs | 179,177 placed cells (4 x 30,812 + 55,929) and 24 SRAMs | measured size, above plan |
+| Whole design | about 111,000 placed cells and 24 SRAMs | 179,197 placed cells (4 x 30,817 + 55,929) and 24 SRAMs | measured size, above plan |
 | Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains of 5,676 and 5,677 and 1 reg_clk chain of 83; shift simulated through all 20 chains of the stitched top with four slice netlists | met on the stitched netlists; not yet on routed ones |
 | No control output unknown after reset | four-state simulation | slice passes; top passes after `axi_wlast` got a reset (commit `3471806`) | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
