@@ -117,9 +117,11 @@ cause:
    [ERROR DRT-0073] No access point for u_slice0/core_clk (tbr_slice).
 
 The pin now lies 0.084 um deep, wholly inside the M5 obstruction that
-``write_abstract_lef -bloat_occupied_layers`` draws over the slice, and the
-router finds no access to it. The slice's other pins lie inside the same
-obstruction; the error stops the run at the first pin, so whether they fail
-too is not known. An abstract whose obstructions stop short of the pins is
-the next thing to try. No routing, GDS or whole sign-off run of the top was
-made.
+``write_abstract_lef -bloat_occupied_layers`` draws over the slice. A
+scratch session cut every obstruction of the slice's master back by 0.3 um
+from its north and south edges and ran ``pin_access`` on the top's clock
+tree database again: the same DRT-0073 followed, so the obstruction alone is
+not the cause either. The slice's other pins are not known to fail, since the
+error stops the run at the first pin. The cause is still open, and the next
+session starts from ``pin_access -verbose`` on this one pin. No routing, GDS
+or whole sign-off run of the top was made.
