@@ -121,7 +121,8 @@ The pin now lies 0.084 um deep, wholly inside the M5 obstruction that
 scratch session cut every obstruction of the slice's master back by 0.3 um
 from its north and south edges and ran ``pin_access`` on the top's clock
 tree database again: the same DRT-0073 followed, so the obstruction alone is
-not the cause either. The slice's other pins are not known to fail, since the
+not the cause either. Nor is a non-default rule: the nets at the four
+slices' clock pins carry none. The slice's other pins are not known to fail, since the
 error stops the run at the first pin. The cause is still open, and the next
 session starts from ``pin_access -verbose`` on this one pin. No routing, GDS
 or whole sign-off run of the top was made.
