@@ -79,8 +79,9 @@ an M5 track through them; where planned (94.230 um) they had only an M5
 track and routed. The cause inside the router was not found. The floorplan
 now moves banks 2 and 3 each west, a site at a time, until no M3 or M5
 track crosses their pin columns: bank 2 by one site and bank 3 by four,
-which leaves their pin channel 13.84 um wide. That run was in progress when
-this record was written. With the blockage the slice had placed at +46.5 ps
+which leaves their pin channel 13.84 um wide. With that floorplan (commit
+``49af301``) the first pass of detailed routing ended with no DRT-0255 and
+14,679 violations for the later passes to repair. With the blockage the slice had placed at +46.5 ps
 of setup and 39.7% utilization, and reached global route with no overflow,
 +2.4 ps of setup and -7.1 ps of hold; the fifth floorplan placed at +11.0
 ps, and reached global route at -0.3 ps and -34.0 ps.

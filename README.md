@@ -15,10 +15,11 @@ The design is not signed off. Both levels are placed at full size on their
 designed floorplans, with scan chains stitched and clock trees built, and the
 bench passes on the RTL with coverage and mutation checks in CI. Neither
 level is routed yet. The slice's detailed route stopped on pins of SRAM
-banks 2 and 3 in five floorplans (runs/2026-12-21-slice-route.rst), and the
-top's global route stopped on the slices' clock pin
-(runs/2026-12-21-top-backend.rst), so there is no GDS and no whole sign-off
-run. Every open sign-off item stands in
+banks 2 and 3 in five floorplans; on the sixth, which keeps routing tracks
+out of their pin columns, its first pass ended clean of that fault
+(runs/2026-12-21-slice-route.rst). The top's global route stops on the
+slices' clock pin (runs/2026-12-21-top-backend.rst). There is no GDS and no
+whole sign-off run. Every open sign-off item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit `3471806`. After freeze an RTL change needs a
