@@ -42,8 +42,10 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             routes, one pin of bank 3 fails
 03:40  tbr_top    a6d027a  tree       -192.3    -99.6   +8.6       --        --     55,929  clock pin of the size of the others;
                                                                                             DRT-0073 again (2026-12-21-top-backend)
-03:50  tbr_slice  49af301  det. rt.   -11.1     -0.159  -209.3     0         --     30,817  no track through banks 2 and 3's pins;
-                                                                                            placed +75.4 ps; in progress
+03:50  tbr_slice  49af301  det. rt.   -11.1     -0.159  -209.3     0         954    30,817  no track through banks 2 and 3's pins;
+                                                                                            placed +75.4 ps; no DRT-0255; 14,679
+                                                                                            violations after pass 0, 954 after
+                                                                                            pass 5, still routing at 05:47
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

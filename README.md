@@ -16,7 +16,8 @@ designed floorplans, with scan chains stitched and clock trees built, and the
 bench passes on the RTL with coverage and mutation checks in CI. Neither
 level is routed yet. The slice's detailed route stopped on pins of SRAM
 banks 2 and 3 in five floorplans; on the sixth, which keeps routing tracks
-out of their pin columns, its first pass ended clean of that fault
+out of their pin columns, its first pass ended clean of that fault, and five
+passes later 954 violations were left to repair
 (runs/2026-12-21-slice-route.rst). The top's global route stops on the
 slices' clock pin (runs/2026-12-21-top-backend.rst). There is no GDS and no
 whole sign-off run. Every open sign-off item stands in
@@ -81,9 +82,10 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 | `make layout-figures-slice`, `make layout-figures-top`, `make flat-timing` | utilization, channels, SLVT, M7 blockages, skew, IR split and flat timing (`-bad` twins must fail) |
 
 `make test` runs three lanes side by side (the slice's checks with the
-unit benches, the top's checks, and the flow) and takes about 35 minutes on
-15 cores, most of it signoff's mutation check of each level; the project
-aims at 20.
+unit benches, the top's checks, and the flow). On a fresh clone of commit
+`8440f43` with seven cores free it passed all eight steps in 57 minutes, most
+of it signoff's mutation and coverage checks of each level; on 15 cores it
+took about 35 minutes before coverage joined it. The project aims at 20.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
