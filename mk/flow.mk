@@ -97,13 +97,13 @@ $(SLICE_BUILD)/9_route.sha: $(SLICE_BUILD)/8_grt.sha slice-force
 	$(call slice_stage,$@,$< flow/common/route.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE),$(SLICE_BUILD)/9_route.odb,\
 	$(call slice_openroad,flow/common/route.tcl,9_route))
 
-# Fill, netlist and DEF, then the GDS by the platform's stream-out
 # Repair what the extracted parasitics show, and route the touched nets again
 $(SLICE_BUILD)/9_repair.sha: $(SLICE_BUILD)/9_route.sha slice-force
 	$(call slice_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/9_repair.odb,\
 	$(call slice_openroad,flow/common/extract.tcl,9_extract); \
 	$(call slice_openroad,flow/common/repair.tcl,9_repair))
 
+# Fill, netlist and DEF, then the GDS by the platform's stream-out
 $(SLICE_BUILD)/10_final.sha: $(SLICE_BUILD)/9_repair.sha slice-force
 	$(call slice_stage,$@,$< flow/common/final.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE),$(SLICE_BUILD)/tbr_slice.gds,\
 	$(call slice_openroad,flow/common/final.tcl,10_final); \

@@ -98,13 +98,13 @@ $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_grt.sha top-force
 	$(call top_stage,$@,$< flow/common/route.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE),$(TOP_BUILD)/9_route.odb,\
 	$(call top_openroad,flow/common/route.tcl,9_route))
 
-# Fill, netlist and DEF, then the GDS with the slice's merged in
 # Repair what the extracted parasitics show, and route the touched nets again
 $(TOP_BUILD)/9_repair.sha: $(TOP_BUILD)/9_route.sha top-force
 	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
 	$(call top_openroad,flow/common/extract.tcl,9_extract); \
 	$(call top_openroad,flow/common/repair.tcl,9_repair))
 
+# Fill, netlist and DEF, then the GDS with the slice's merged in
 $(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_repair.sha top-force
 	$(call top_stage,$@,$< flow/common/final.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE),$(TOP_BUILD)/tbr_top.gds,\
 	$(call top_openroad,flow/common/final.tcl,10_final); \
