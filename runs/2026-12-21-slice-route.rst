@@ -111,3 +111,6 @@ routes from M4 up again. Hold repair against the global-route estimate had
 not ended after 15 minutes, so hold is now repaired after detailed routing,
 on extracted parasitics. A tree that buffers the gated nets by distance, or
 a placement that keeps each gated group together, is the fix still to try.
+
+The placement of the floorplan of ``49af301``, with banks 2 and 3 moved
+west of their planned places, is in ``runs/tbr_slice_place.png``.
