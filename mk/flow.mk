@@ -82,15 +82,15 @@ $(SLICE_BUILD)/abstract.sha: $(SLICE_BUILD)/5_place.sha slice-force
 	$(call slice_openroad,flow/slice/abstract.tcl,6_abstract_$(corner),TBR_VIEW_CORNER=$(corner) CORNERS=$(corner));))
 
 $(SLICE_BUILD)/6_stitch.sha: $(SLICE_BUILD)/5_place.sha slice-force
-	$(call slice_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/6_stitch.odb,\
+	$(call slice_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(SLICE_COMMON_TCL) $(SLICE_LAYOUT) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/6_stitch.odb,\
 	$(call slice_openroad,flow/common/stitch.tcl,6_stitch))
 
 $(SLICE_BUILD)/7_cts.sha: $(SLICE_BUILD)/6_stitch.sha slice-force
-	$(call slice_stage,$@,$< flow/common/cts.tcl flow/common/clock.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/7_cts.odb,\
+	$(call slice_stage,$@,$< flow/common/cts.tcl flow/common/clock.tcl flow/common/buffers.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_SDC),$(SLICE_BUILD)/7_cts.odb,\
 	$(call slice_openroad,flow/common/cts.tcl,7_cts))
 
 $(SLICE_BUILD)/8_grt.sha: $(SLICE_BUILD)/7_cts.sha slice-force
-	$(call slice_stage,$@,$< flow/common/grt.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/8_grt.odb,\
+	$(call slice_stage,$@,$< flow/common/grt.tcl flow/common/buffers.tcl $(SLICE_COMMON_TCL) $(SLICE_LAYOUT) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/8_grt.odb,\
 	$(call slice_openroad,flow/common/grt.tcl,8_grt))
 
 $(SLICE_BUILD)/9_route.sha: $(SLICE_BUILD)/8_grt.sha slice-force

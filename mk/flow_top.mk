@@ -85,15 +85,15 @@ $(TOP_BUILD)/5_place.sha: $(TOP_BUILD)/4_scan.sha top-force
 	$(call top_openroad,flow/top/place.tcl,5_place))
 
 $(TOP_BUILD)/6_stitch.sha: $(TOP_BUILD)/5_place.sha top-force
-	$(call top_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/6_stitch.odb,\
+	$(call top_stage,$@,$< flow/common/stitch.tcl flow/common/chains.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/6_stitch.odb,\
 	$(call top_openroad,flow/common/stitch.tcl,6_stitch))
 
 $(TOP_BUILD)/7_cts.sha: $(TOP_BUILD)/6_stitch.sha top-force
-	$(call top_stage,$@,$< flow/common/cts.tcl flow/common/clock.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/7_cts.odb,\
+	$(call top_stage,$@,$< flow/common/cts.tcl flow/common/clock.tcl flow/common/buffers.tcl flow/top/slice_clocks.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_SDC),$(TOP_BUILD)/7_cts.odb,\
 	$(call top_openroad,flow/common/cts.tcl,7_cts))
 
 $(TOP_BUILD)/8_grt.sha: $(TOP_BUILD)/7_cts.sha top-force
-	$(call top_stage,$@,$< flow/common/grt.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/8_grt.odb,\
+	$(call top_stage,$@,$< flow/common/grt.tcl flow/common/buffers.tcl $(TOP_COMMON_TCL) $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/8_grt.odb,\
 	$(call top_openroad,flow/common/grt.tcl,8_grt))
 
 $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_grt.sha top-force

@@ -4,7 +4,7 @@
 # that the builder puts none of them on a macro tree. Returns {instance net} pairs.
 # An SRAM is hung on the register tree after it. A hardened slice on the macro tree came at 275 ps
 # while the top's registers, behind the clock gates' balancing, came at 806 ps, so the slices'
-# registers ran 166 ps ahead of the top's: a slice is hung on the timed tree instead.
+# registers ran 166 ps ahead of the top's: a slice gets a buffer chain of its own after the tree.
 proc tbr_detach_clocks {master_pattern pin_name} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -98,61 +98,5 @@ proc tbr_attach_sram_clocks {detached} {
         }
         [$inst findITerm clk] connect $best
         puts [format "%s clk on %s, %.1f um from its driver" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-    }
-}
-
-# Hang each slice's clock pin on the ungated tree net, driven within reach of the pin, whose
-# arrival at SS plus the slice's own insertion comes nearest the mean arrival at the registers.
-# The wire to the pin is counted by its Elmore delay on M5, at 19 ohm and about 0.2 fF a micron.
-# The tree must be timed with propagated clocks first.
-proc tbr_attach_slice_clocks {detached} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
-            lappend arrivals $arrival
-        }
-    }
-    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set target [expr {$register_mean - $::env(TBR_SLICE_INSERTION)}]
-    set reach [ord::microns_to_dbu $::env(TBR_SLICE_CLOCK_REACH)]
-    puts [format "registers at %.1f ps on average at SS, so the slices' pins are wanted at %.1f ps" \
-        $register_mean $target]
-    foreach item $detached {
-        lassign $item inst root
-        lassign [[$inst findITerm core_clk] getAvgXY] found pin_x pin_y
-        set best ""
-        foreach entry [tbr_tree_nets $root] {
-            set net [lindex $entry 0]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance > $reach} {
-                continue
-            }
-            set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-            set arrival [get_property $driver_pin arrival_max_rise]
-            if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-                continue
-            }
-            set length [ord::dbu_to_microns $distance]
-            set arrival [expr {$arrival + 0.5 * 19 * 0.2e-3 * $length * $length}]
-            set error [expr {abs($arrival - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $net
-                set best_error $error
-                set best_arrival $arrival
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "no tree net within reach of [$inst getName]'s clock pin"
-        }
-        [$inst findITerm core_clk] connect $best
-        puts [format "%s core_clk on %s, %.1f ps at the pin by estimate, %.1f um away" [$inst getName] [$best getName] \
-            $best_arrival [ord::dbu_to_microns $best_distance]]
     }
 }

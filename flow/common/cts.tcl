@@ -3,6 +3,7 @@
 set tbr_stage_input $::env(TBR_BUILD)/6_stitch.odb
 source $::env(TBR_REPO)/flow/common/load.tcl
 source $::env(TBR_REPO)/flow/common/clock.tcl
+source $::env(TBR_REPO)/flow/common/buffers.tcl
 
 set block [ord::get_db_block]
 set reports $::env(TBR_BUILD)/reports
@@ -22,16 +23,17 @@ set_wire_rc -clock -layer M5
 set detached [tbr_detach_clocks fakeram* clk]
 clock_tree_synthesis -buf_list $::env(TBR_CTS_BUFFERS) -root_buf $::env(TBR_CTS_ROOT_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(TBR_CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(TBR_CTS_CLUSTER_DIAMETER) -repair_clock_nets
+    -sink_clustering_max_diameter $::env(TBR_CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$::env(TBR_CTS_OPTIONS)
 tbr_attach_sram_clocks $detached
 
-# Hang the slices on the timed tree, their own tree's insertion ahead of the registers
+# Drive the slices from the port, their own tree's insertion ahead of the registers
 if {[llength $slices] > 0} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
-    tbr_attach_slice_clocks $slices
+    source $::env(TBR_REPO)/flow/top/slice_clocks.tcl
+    tbr_drive_slice_clocks $slices
 }
 detailed_placement
 
@@ -53,6 +55,7 @@ report_clock_skew -hold
 # Repair setup at SS, then hold at FF with a margin for flat timing at the top
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 30
+tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set tbr_stage_input $::env(TBR_BUILD)/7_cts.odb
 source $::env(TBR_REPO)/flow/common/load.tcl
+source $::env(TBR_REPO)/flow/common/buffers.tcl
 
 set reports $::env(TBR_BUILD)/reports
 unset_case_analysis [get_ports scan_en]
@@ -21,9 +22,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_co
 
 # Repair setup at SS and hold at FF on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 20
+tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt

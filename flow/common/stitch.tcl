@@ -26,7 +26,7 @@ tbr_remove_idle_ties
 # The scan enable is freed from its case analysis first, since repair skips a constant net.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

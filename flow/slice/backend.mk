@@ -11,8 +11,12 @@ export TBR_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TBR_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export TBR_CTS_CLUSTER_SIZE = 20
 export TBR_CTS_CLUSTER_DIAMETER = 40
+# Further options of the tree builder, for this level only
+export TBR_CTS_OPTIONS =
 # Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone.
 export TBR_HOLD_MARGIN = 12
+# Hold buffers farther than this many microns from their pins are moved to them before legalization
+export TBR_BUFFER_REACH = 20
 
 # Typical corner, for the hand-off views only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

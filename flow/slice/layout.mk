@@ -19,6 +19,9 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement and repair
 export TBR_PLACE_DENSITY = 0.55
+# Slew and capacitance are repaired with a margin in percent at every stage, which leaves room
+# for routed wires: without it the routed data slew passed 0.32 ns at every corner.
+export TBR_REPAIR_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Scan, clock tree and routing, kept apart so that their changes leave placement alone

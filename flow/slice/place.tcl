@@ -23,9 +23,8 @@ repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[join $::env(TIELO_CEL
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[join $::env(TIEHI_CELL_AND_PORT) /]] 0]
 
 # Repair slew, capacitance and fanout, then legalize
-# A 10% margin leaves room for routed wires, which took the data slew past 0.32 ns at every corner.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 detailed_placement
 
 # Repair setup at the slow corner

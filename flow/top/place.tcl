@@ -45,7 +45,7 @@ global_placement -timing_driven -density $::env(TBR_PLACE_DENSITY)
 # case analysis first, since repair skips a constant net and it drives every SE pin.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 detailed_placement
 
 # Repair setup at the slow corner
