@@ -124,6 +124,22 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 16:39  tbr_top    e706715  tree       -286.1    -12.1   -163.2     --        --     --      scratch, stopped before repair: 4,809
                                                                                             hold misses, slice 3's pin 212 ps late
                                                                                             (2026-12-22-top-tree-arrivals)
+19:01  tbr_slice  e706715  glob. rt.  +1.5      0       +12.0      0         --     --      empty build folder again: placement, tree
+                                                                                            and global route as at 15:56, to the digit
+19:41  tbr_slice  e706715  det. rt.   +1.5      0       +12.0      0         852    --      six passes; 621 at the slot table's pin
+                                                                                            edge (x = 35 um)
+20:05  tbr_slice  e706715  final      +80.3     0       -21.9      --        812    --      repair stage's route; final as 1663679
+19:24  tbr_top    e706715  tree       -538.3    -101.4  -2.0       --        --     --      slice chains from the port: outer pins
+                                                                                            284 ps against 167.5 ps; 13,328 hold
+                                                                                            buffers
+20:08  tbr_top    e706715  tree       -457.8    -132.7  -7.7       --        --     --      root delay: pins 306 to 312 ps against
+                                                                                            303 ps; decoder hold buffers legalized
+                                                                                            out of the south fence
+20:50  tbr_slice  e706715  glob. rt.  +0.5      0       +12.0      0         --     --      M5 blockage over the table's pins again,
+                                                                                            as 6d46719 (by mistake); stopped in
+                                                                                            detailed routing
+20:59  tbr_top    ac85c11  tree       -86.4     -0.757  -7.7       --        --     --      hold buffers kept in the south fence
+                                                                                            (2026-12-22-top-slice-clock-chains)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
