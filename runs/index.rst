@@ -140,6 +140,13 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             detailed routing
 20:59  tbr_top    ac85c11  tree       -86.4     -0.757  -7.7       --        --     --      hold buffers kept in the south fence
                                                                                             (2026-12-22-top-slice-clock-chains)
+21:27  tbr_slice  ac85c11  det. rt.   +0.5      0       +12.0      0         838    --      six passes; tree and global route with
+                                                                                            the hold buffers pulled to their pins
+21:58  tbr_slice  ac85c11  final      +80.3     0       -27.9      --        792    --      repair stage's route; hold at FF by the
+                                                                                            flow's extraction
+22:34  tbr_slice  ac85c11  sign-off   +5.0      0       +8.0       --        792    --      SIGNOFF OPEN, 20 groups pass; data slew
+                                                                                            and port skew now pass
+                                                                                            (2026-12-22-slice-signoff)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

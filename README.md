@@ -14,20 +14,21 @@ descriptor scheduler, the DMA gather and the register port.
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans, and the bench passes on the RTL with coverage and
 mutation checks in CI. The slice is routed to GDS and its views are written;
-in its whole sign-off runs (runs/2026-12-21-slice-table-keepout.rst, and the
-recorded run whose figures stand in runs/signoff.csv) setup and hold,
-structure, crossings, equivalence and the bench pass, while the router's
-violations, DRC faults and LVS shorts stay at the slot table's pin edge, and
-clock slew, data slew and two port registers' skew miss their bars. The
-top places at -13.6 ps (two shift paths timed at the functional clock)
-after its AW requests were put through a register
-(runs/2026-12-21-top-arbiter-and-tree.rst) and its north strip was made
+in its last whole sign-off run (runs/2026-12-22-slice-signoff.rst) setup
+and hold, data slew, port skew, structure, crossings, equivalence and the
+bench pass, while the router's violations, DRC faults and LVS shorts stay
+at the slot table's pin edge, and the clock slew at one leaf and one
+unbuffered scan input miss their bars. The top places at -32.0 ps (shift
+paths timed at the functional clock) after its AW requests were put
+through a register (runs/2026-12-21-top-arbiter-and-tree.rst) and its
+north strip was made
 70 um tall, with the die 2.10 times as wide as tall, since global route
 overflowed round the staging SRAMs in the 58 um strip
-(runs/2026-12-21-top-strip-height.rst). Its clock tree stage hangs the
-slices' clock pins on the top's own tree within 13 ps of each other, but
-the top's gated and ungated registers and its staging SRAMs leave 2,770
-hold misses, and hold repair stops at its buffer limit. The top has no GDS and no whole sign-off run. Every open
+(runs/2026-12-21-top-strip-height.rst). Its clock tree stage drives each
+slice's clock pin through a buffer chain of its own and delays the top's
+register tree at its root, so that the slices' pins come within 9 ps of
+each other and of the arrival wanted, and it ends at -86.4 ps setup (slice
+3's scan outputs) and -7.7 ps hold (runs/2026-12-22-top-slice-clock-chains.rst). The top has no GDS and no whole sign-off run. Every open
 sign-off item stands in [signoff/pending](signoff/pending) with its figure.
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
@@ -40,22 +41,22 @@ sustained beats per 1,000 cycles.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `1663679` to GDS and
-views, and from signoff's whole runs on them (the last with `--record`).
+Slice figures come from the slice flow of commit `ac85c11` to GDS and
+views and from signoff's whole run on them, and where a row names
+`1663679`, from that commit's runs (the last with `--record`).
 Top figures come from the top flow on the slice's clock tree views:
-placement and clock tree stage of commit `22ca637` (the 70 um strip; the
-tree stage with the slice pin's wire estimate of `8b3f4ae`),
-the clock tree stage of the placement of `210f843`, and scratch builds of
-`347dd46` with other heights of the north strip. All ran on 2026-12-21 and
-2026-12-22 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is with
+placement of commit `e706715` and its clock tree stage with the scripts of
+`ac85c11`, earlier the placement of `22ca637` (the 70 um strip) and scratch
+builds of `347dd46` with other heights of the north strip. All ran on
+2026-12-21 and 2026-12-22 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is with
 ideal clocks. Function figures come from signoff's bench, coverage and
 mutation checks of the top on commit `210f843` and of the slice in its whole
 runs on `1663679`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +9.5 ps in signoff's recorded run on the routed slice (1663679); top -13.6 ps placed (22ca637, two shift paths); the tree stage left -123.6 ps on the same shift paths and stopped in hold repair (22ca637); rebuilt on e706715, the top places at -32.0 ps and its tree before repair is at -286.1 ps (runs/2026-12-22-top-tree-arrivals.rst), and on the 58 um strip setup fell to -557.8 ps once 14,207 hold buffers were legalized (210f843) | slice met; top open: its clock tree |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +12.0 ps in signoff's recorded run, both modes; top: 2,770 endpoints below zero after the tree stage of 22ca637 (-143.1 ps), -34.7 ps left when hold repair stopped at 17,617 buffers; 4,809 endpoints below zero before repair on e706715 (-163.2 ps, into slice 3, whose clock pin came 212 ps late) | slice met, top open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +5.0 ps in signoff's whole run on the routed slice (ac85c11), +9.5 ps in the recorded run of 1663679; top: -32.0 ps placed (e706715), -86.4 ps after the tree stage of ac85c11 with its hold buffers (TNS -0.757 ns: slice 3's scan outputs, shift paths timed at the functional clock, then decoder inputs at -42.0 ps; runs/2026-12-22-top-slice-clock-chains.rst) | slice met; top open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +8.0 ps in signoff's whole run on ac85c11, both modes; top: -7.7 ps at two staging SRAM inputs after the tree stage of ac85c11, with 12,368 hold buffers (4,809 endpoints below zero before repair on e706715, 1,841 with the slice clock chains) | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | slice: signoff's crossings, sdc, constrained and exceptions checks pass on the routed slice; top: sdc, constrained and exceptions pass on its clock tree database (`--early`) | slice met; top open: no whole run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
@@ -75,7 +76,7 @@ runs on `1663679`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679 | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
-| Routing, DRC, LVS | clean | slice: 767 router violations, 16 of 20 routing rules and 5 DRC rules broken, 13 LVS shorts, most at the slot table's pin edge (1663679; an M5 blockage there made it worse); top not routed: global route overflowed by 48,163 after ten congestion iterations with the 58 um strip, and by 189 with the 70 um strip now committed (scratch builds of 347dd46) | open |
+| Routing, DRC, LVS | clean | slice: 792 router violations, 14 routing rules, 74 routed shorts and 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (ac85c11; an M5 blockage there made it worse); top not routed: global route overflowed by 48,163 after ten congestion iterations with the 58 um strip, and by 189 with the 70 um strip now committed (scratch builds of 347dd46) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
