@@ -99,3 +99,34 @@ register tree (``clkbuf_4_13__f_core_clk_regs``) drives 15 leaf buffers in
 the gather channel from 45 to 101 um away, and those leaves give most of the
 hold buffers. 288 ps is still the insertion of 1663679's routed slice, not
 measured again on this slice.
+
+Global route
+------------
+
+``make top-grt`` on this tree, started at 21:00 UTC, ran its 50
+congestion iterations without clearing the overflow. It then switched off the
+non-default rule of one or two clock nets at a time and started its
+iterations again:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_gather.g_slice\[0\].u_slice.g_parity\[1\].g_beat\[0\].high_clk
+   [INFO GRT-0102] Start extra iteration 1/50
+
+It was stopped at 22:36 UTC. A scratch route of the same tree with 5
+iterations and ``-allow_congestion`` did the same, five clock nets in, and
+was stopped at 22:47 UTC. The router prints its overflow only when it
+ends, so neither run gave a figure. The 12,368 hold buffers add to the
+north strip, whose global route overflowed by 189 after ten iterations
+without them (2026-12-21-top-strip-height). The next attempt builds the
+tree without non-default rules on its upper nets, and with fewer hold
+buffers.
+
+A scratch tree stage that moved each clock buffer more than 20 um from its
+loads to their mean (199 buffers) before the slice chains brought the
+ungated registers' latest arrival from 709.6 to 658.0 ps and the hold
+misses before repair from 1,841 to 1,742 (total from about -37.9 to
+-29.0 ns), but left the slice pins 18.9 ps early to 17.5 ps late. It is not
+in the flow.
+

@@ -147,6 +147,10 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 22:34  tbr_slice  ac85c11  sign-off   +5.0      0       +8.0       --        792    --      SIGNOFF OPEN, 20 groups pass; data slew
                                                                                             and port skew now pass
                                                                                             (2026-12-22-slice-signoff)
+22:36  tbr_top    ac85c11  glob. rt.  --        --      --         --        --     --      stopped: overflow left after 50
+                                                                                            iterations, then clock NDRs switched off
+                                                                                            one at a time (2026-12-22-top-slice-
+                                                                                            clock-chains)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

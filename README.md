@@ -76,7 +76,7 @@ runs on `1663679`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679 | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
-| Routing, DRC, LVS | clean | slice: 792 router violations, 14 routing rules, 74 routed shorts and 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (ac85c11; an M5 blockage there made it worse); top not routed: global route overflowed by 48,163 after ten congestion iterations with the 58 um strip, and by 189 with the 70 um strip now committed (scratch builds of 347dd46) | open |
+| Routing, DRC, LVS | clean | slice: 792 router violations, 14 routing rules, 74 routed shorts and 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (ac85c11; an M5 blockage there made it worse); top not routed: global route of the tree stage of ac85c11 did not clear its overflow in 50 congestion iterations and was stopped without a figure; earlier it overflowed by 48,163 after ten iterations with the 58 um strip, and by 189 with the 70 um strip now committed (scratch builds of 347dd46) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
