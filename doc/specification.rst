@@ -14,7 +14,7 @@ how the design produces that behaviour, where it sits on the die, how it is
 clocked, powered and tested, and how its sizes and margins follow from the
 requirements. Both levels are written, simulated and placed at full size. A
 figure that was measured names the run that measured it, and every other
-figure is derived. No level has a clock tree or routing yet.
+figure is derived. The slice is routed, and the top is built up to its clock tree.
 
 Function
 --------
@@ -418,6 +418,23 @@ The only crossing is the register port handshake. There are two modes. In
 and ``test_mode`` at 1. Timing is closed at SS (0.63 V, 100 C), and hold is
 also checked at FF, with 5% OCV, 30 ps of setup uncertainty and 8 ps of hold
 uncertainty.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its register tree on M5 from the clock port, with the
+SRAMs taken off it and hung one buffer stage ahead of their registers, so
+that the SRAM clock comes early enough to cover its 50 ps hold. At the top
+the slices are also taken off the tree. Each slice's clock pin gets a chain
+of BUFx12 buffers of its own from the port, one every 50 um, and must arrive
+the slice's own insertion (288 ps at SS, the mean arrival at the slice's
+port registers) ahead of the top's registers. A stage costs 31 to 43 ps at
+SS, so the outer slices' chains cannot arrive before about 260 ps. The top's
+register tree is therefore delayed at its root until its mean arrival less
+288 ps reaches the latest chain, and the inner chains are padded at their
+pins to the same arrival. On the placement of ``e706715`` this took four
+root buffers, with the registers at 591 ps and the slice pins at 306 to
+312 ps against 303 ps wanted (runs/2026-12-22-top-slice-clock-chains.rst).
 
 Resets
 ~~~~~~

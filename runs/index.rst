@@ -154,7 +154,11 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
-global route. The runs after ``dc5788a`` changed ``flow/slice/floorplan.tcl``
+global route. On 2026-12-22 the slice rows from 19:01 to 20:05 and the
+top's tree rows at 19:24 and 20:08 ran with working-tree scripts that
+``ac85c11`` then committed: the repair margin as one setting (no change in
+the slice's figures) and the slice clock chains without, then with, the root
+delay. The runs after ``dc5788a`` changed ``flow/slice/floorplan.tcl``
 in the working tree before commit, as the slice's record says. The placements before commits ``e230766`` (slice flow) and
 ``aef75c1`` (top flow) ran the flow scripts from the working tree before
 those scripts were first committed, so the commit named for them is that of
