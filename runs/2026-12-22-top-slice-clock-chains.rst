@@ -119,9 +119,12 @@ iterations and ``-allow_congestion`` did the same, five clock nets in, and
 was stopped at 22:47 UTC. The router prints its overflow only when it
 ends, so neither run gave a figure. The 12,368 hold buffers add to the
 north strip, whose global route overflowed by 189 after ten iterations
-without them (2026-12-21-top-strip-height). The next attempt builds the
-tree without non-default rules on its upper nets, and with fewer hold
-buffers.
+without them (2026-12-21-top-strip-height). A third attempt built the tree
+with ``-apply_ndr none`` (not committed): the tree stage gave the same
+figures, and global route ran 34 of its 50 iterations from 23:01 to 23:47
+UTC without ending, slower with each, and was stopped before the session
+ended, again without a figure. The next attempt needs fewer hold buffers in
+the strip, and a global route whose overflow is read at each iteration.
 
 A scratch tree stage that moved each clock buffer more than 20 um from its
 loads to their mean (199 buffers) before the slice chains brought the

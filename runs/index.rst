@@ -151,6 +151,8 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             iterations, then clock NDRs switched off
                                                                                             one at a time (2026-12-22-top-slice-
                                                                                             clock-chains)
+23:47  tbr_top    4353cd6  glob. rt.  --        --      --         --        --     --      tree without NDRs (not committed): 34 of
+                                                                                            50 iterations, stopped unfinished
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
