@@ -85,7 +85,10 @@ First review
        default seed against the goal of 490, and 486 to 492 at seeds 1 to 8,
        so the goal holds with no margin. Placed timing of the top of
        ``22ca637``, read buses included, with ideal clocks: -13.6 ps, only on
-       two scan outputs (runs 2026-12-21-top-strip-height). Not routed.
+       two scan outputs (runs 2026-12-21-top-strip-height). After the tree
+       stage of ``ac85c11``, with propagated clocks and hold buffers:
+       -86.4 ps, and none of the 20 worst paths at SS is on a read bus
+       (runs 2026-12-22-top-slice-clock-chains). Not routed.
    * - R5
      - A single-CB TB has no CRC24B and always fails. Every CRC16 TB and
        every TB up to 8,424 bits has ``C = 1`` and no CRC24B (TS 38.212,

@@ -9,7 +9,7 @@ route none). The flow ran at eight threads on cores 0 to 7 and reached its
 views at 21:58 UTC: detailed routing stopped after six passes with 838
 violations, the repair stage's route left 792, and the flow's own
 extraction of the final database read +80.3 ps setup at SS and -27.9 ps
-hold at FF.
+hold at FF. ``runs/tbr_slice_route.png`` shows this routed slice.
 
 ``signoff run signoff/tbr_slice.toml -j 8`` then ran from 22:01 to 22:34
 UTC and gave SIGNOFF OPEN with 20 groups passed. Against the last whole run:
