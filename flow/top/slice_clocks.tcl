@@ -5,7 +5,7 @@
 # and the tap's added load slowed its driver. The pin must arrive the slice's own insertion ahead
 # of the top's registers. The outer chains cannot arrive that early, so the register tree gets
 # delay buffers at its root until they can, and the inner chains get delay buffers at their pins.
-# The tree must be timed with propagated clocks first. Returns the buffers added.
+# The tree must be timed with propagated clocks first.
 
 proc tbr_place_clock_buffer {name master x y} {
     set block [ord::get_db_block]
@@ -46,7 +46,6 @@ proc tbr_drive_slice_clocks {detached} {
     set delay_master [$db findMaster [lindex $::env(TBR_CTS_BUFFERS) 0]]
     set step [ord::microns_to_dbu $::env(TBR_SLICE_TRUNK_STEP)]
     set insertion $::env(TBR_SLICE_INSERTION)
-    set buffers {}
 
     # Space each chain's buffers evenly from the port to the pin
     set root [lindex [lindex $detached 0] 1]
@@ -67,7 +66,6 @@ proc tbr_drive_slice_clocks {detached} {
             lassign [tbr_place_clock_buffer "${name}_clock_trunk_$stage" $step_master \
                 [expr {$port_x + $fraction * ($pin_x - $port_x)}] [expr {$port_y + $fraction * ($pin_y - $port_y)}]] buffer net
             [$buffer findITerm A] connect $previous
-            lappend buffers $buffer
             set previous $net
         }
         $pin connect $previous
@@ -95,7 +93,6 @@ proc tbr_drive_slice_clocks {detached} {
         }
         [$buffer findITerm A] connect $root
         set tree_loads [list [$buffer findITerm A]]
-        lappend buffers $buffer
         set later [tbr_register_mean core_clk]
         puts [format "root delay buffer %d: registers at %.1f ps" $delays $later]
         set register_mean $later
@@ -126,7 +123,6 @@ proc tbr_drive_slice_clocks {detached} {
                 incr count -1
                 break
             }
-            lappend buffers $buffer
             set previous $net
             set arrival $later
         }
@@ -135,5 +131,4 @@ proc tbr_drive_slice_clocks {detached} {
         puts [format "%s core_clk with %d delay buffers: %.1f ps at SS, %.1f ps from the target" $name $count \
             $arrival [expr {$arrival - $target}]]
     }
-    return $buffers
 }
