@@ -109,12 +109,20 @@ proc tbr_stitch_domain {clock first count band_um {no_end_pattern ""}} {
             set members [lreplace $members end-1 end $last [lindex $members end-1]]
         }
 
-        # Feed the first flop from the chain's scan input
-        set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in_$port"]
-            [$block findBTerm "scan_in\[$port\]"] connect $previous
+        # Feed the first flop from the chain's scan input through a buffer at the pin
+        set in_term [$block findBTerm "scan_in\[$port\]"]
+        set in_net [$in_term getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block "scan_in_$port"]
+            $in_term connect $in_net
         }
+        set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $in_net
+        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $previous
+        lassign [$in_term getFirstPinLocation] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
 
         # Link each flop's SI to the QN of the flop before it
         foreach inst $members {
