@@ -99,7 +99,7 @@ $(SLICE_BUILD)/9_route.sha: $(SLICE_BUILD)/8_grt.sha slice-force
 
 # Repair what the extracted parasitics show, and route the touched nets again
 $(SLICE_BUILD)/9_repair.sha: $(SLICE_BUILD)/9_route.sha slice-force
-	$(call slice_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/9_repair.odb,\
+	$(call slice_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl flow/common/buffers.tcl $(SLICE_COMMON_TCL) $(SLICE_BACKEND) $(SLICE_ROUTE) $(SLICE_SDC),$(SLICE_BUILD)/9_repair.odb,\
 	$(call slice_openroad,flow/common/extract.tcl,9_extract); \
 	$(call slice_openroad,flow/common/repair.tcl,9_repair))
 

@@ -102,7 +102,7 @@ $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_grt.sha top-force
 
 # Repair what the extracted parasitics show, and route the touched nets again
 $(TOP_BUILD)/9_repair.sha: $(TOP_BUILD)/9_route.sha top-force
-	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
+	$(call top_stage,$@,$< flow/common/extract.tcl flow/common/repair.tcl flow/common/buffers.tcl $(TOP_COMMON_TCL) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC),$(TOP_BUILD)/9_repair.odb,\
 	$(call top_openroad,flow/common/extract.tcl,9_extract); \
 	$(call top_openroad,flow/common/repair.tcl,9_repair))
 

@@ -8,6 +8,7 @@
 proc tbr_pull_buffers {pattern reach} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $reach]
+    set core [$block getCoreArea]
     set fences {}
     foreach region [$block getRegions] {
         set groups [$region getGroups]
@@ -50,6 +51,10 @@ proc tbr_pull_buffers {pattern reach} {
         }
         set mean_x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
         set mean_y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+
+        # Hold the mean inside the core, since a port's pin lies on the die's edge below the rows
+        set mean_x [expr {min(max($mean_x, [$core xMin]), [$core xMax] - 1)}]
+        set mean_y [expr {min(max($mean_y, [$core yMin]), [$core yMax] - 1)}]
         lassign [$inst getLocation] x y
         if {abs($x - $mean_x) + abs($y - $mean_y) > $limit} {
             $inst setLocation $mean_x $mean_y
@@ -68,4 +73,20 @@ proc tbr_pull_buffers {pattern reach} {
         }
     }
     puts "moved $moved buffers named $pattern to their pins, and put $fenced in the fence they lie in"
+}
+
+# Repair hold at FF. A level that names TBR_HOLD_BUFFERS repairs hold with those cells alone,
+# with every plain buffer kept out for that step.
+proc tbr_repair_hold {margin buffer_percent} {
+    if {![info exists ::env(TBR_HOLD_BUFFERS)]} {
+        repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+        return
+    }
+    set plain [get_lib_cells BUFx*]
+    set hold [get_lib_cells $::env(TBR_HOLD_BUFFERS)]
+    set_dont_use $plain
+    unset_dont_use $hold
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    unset_dont_use $plain
+    set_dont_use $hold
 }

@@ -54,7 +54,7 @@ report_clock_skew -hold
 
 # Repair setup at SS, then hold at FF with a margin for flat timing at the top
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 30
+tbr_repair_hold $::env(TBR_HOLD_MARGIN) 30
 tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
 detailed_placement
 check_placement -verbose

@@ -17,14 +17,16 @@ foreach {layers adjustment} $::env(TBR_LAYER_ADJUSTMENTS) {
 # Keep guides out of the gcells that a macro's edge cuts. Without this, a guide crossed an
 # SRAM on M3 next to its pins, and the detailed router found no path there (DRT-0255).
 set_macro_extension $::env(TBR_MACRO_EXTENSION)
+# End with any overflow left reported, so that its congestion report and database are kept
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose \
+    -allow_congestion
 
 # Repair setup at SS and hold at FF on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 20
+tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
 tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
 global_route -start_incremental
 detailed_placement

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set tbr_stage_input $::env(TBR_BUILD)/9_route.odb
 source $::env(TBR_REPO)/flow/common/load.tcl
+source $::env(TBR_REPO)/flow/common/buffers.tcl
 
 set block [ord::get_db_block]
 set reports $::env(TBR_BUILD)/reports
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # Repair hold at FF, then setup at SS, and legalize the new cells
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(TBR_HOLD_MARGIN) -max_buffer_percent 20
+tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 

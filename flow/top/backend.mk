@@ -11,8 +11,17 @@ export TBR_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export TBR_CTS_CLUSTER_SIZE = 20
 export TBR_CTS_CLUSTER_DIAMETER = 40
 # Further options of the tree builder, for this level only
-export TBR_CTS_OPTIONS =
-export TBR_HOLD_MARGIN = 10
+# The clock nets take default widths and spacing. With the builder's non-default rules, global
+# route ran its 50 iterations with overflow left, then dropped the rule of one or two clock nets
+# at a time and began its iterations again, and did not end.
+export TBR_CTS_OPTIONS = -apply_ndr none
+# Hold margin at FF. On the tree before repair, the 434 decoder inputs fell short of a 10 ps margin
+# by 9.9 ps on average and the 1,232 endpoints inside the gather by 11.3 ps, so the margin itself
+# called for most of their buffers. Hold is repaired again on global-route and extracted parasitics.
+export TBR_HOLD_MARGIN = 5
+# Hold repair uses delay cells only. With BUFx2 alone, about 8 ps apiece at FF, the staging SRAMs'
+# write data, 50 ps of hold each, took four to five buffers a bit.
+export TBR_HOLD_BUFFERS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # Hold buffers farther than this many microns from their pins are moved to them before legalization
 export TBR_BUFFER_REACH = 20
 # The slices' own tree: their port registers sit 288 ps after the clock pin at SS on the routed
@@ -21,6 +30,9 @@ export TBR_BUFFER_REACH = 20
 # top's registers.
 export TBR_SLICE_INSERTION = 288
 export TBR_SLICE_TRUNK_STEP = 50
+# Pads at a slice pin, from which each step takes the size that lands nearest the target
+export TBR_SLICE_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Routing settings, kept apart so that their changes leave the clock tree alone
 include $(dir $(DESIGN_CONFIG))route.mk

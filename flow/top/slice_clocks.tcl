@@ -43,7 +43,6 @@ proc tbr_register_mean {clock} {
 proc tbr_drive_slice_clocks {detached} {
     set db [ord::get_db]
     set step_master [$db findMaster $::env(TBR_CTS_ROOT_BUFFER)]
-    set delay_master [$db findMaster [lindex $::env(TBR_CTS_BUFFERS) 0]]
     set step [ord::microns_to_dbu $::env(TBR_SLICE_TRUNK_STEP)]
     set insertion $::env(TBR_SLICE_INSERTION)
 
@@ -101,30 +100,52 @@ proc tbr_drive_slice_clocks {detached} {
     puts [format "registers at %.1f ps on average at SS, so the slices' pins are wanted at %.1f ps" \
         $register_mean $target]
 
-    # Add delay buffers at each pin while each brings the arrival nearer the target
+    # Pad each pin with BUFx4 stages while they keep it at or before the target, then add the one
+    # pad of any size that brings it nearest the target, since one BUFx4 stage moves a pin by
+    # about 35 ps.
+    set step_pad [$db findMaster [lindex $::env(TBR_CTS_BUFFERS) 0]]
+    set pad_masters [lmap name $::env(TBR_SLICE_PAD_BUFFERS) {$db findMaster $name}]
     foreach end $chain_ends {
         lassign $end inst pin previous pin_x pin_y
         set name [$inst getName]
         set arrival [tbr_pin_arrival $pin]
         set count 0
-        while {$arrival < $target} {
-            incr count
-            $pin disconnect
-            lassign [tbr_place_clock_buffer "${name}_clock_delay_$count" $delay_master $pin_x $pin_y] buffer net
-            [$buffer findITerm A] connect $previous
-            $pin connect $net
-            estimate_parasitics -placement
-            set later [tbr_pin_arrival $pin]
-            if {abs($later - $target) >= abs($arrival - $target)} {
+        set final 0
+        while {!$final && $arrival < $target} {
+            set best ""
+            set best_arrival $arrival
+            foreach master [concat [list $step_pad] $pad_masters] {
+                $pin disconnect
+                lassign [tbr_place_clock_buffer "${name}_clock_delay_trial" $master $pin_x $pin_y] buffer net
+                [$buffer findITerm A] connect $previous
+                $pin connect $net
+                estimate_parasitics -placement
+                set later [tbr_pin_arrival $pin]
                 $pin disconnect
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $net
                 $pin connect $previous
-                incr count -1
+                if {$master eq $step_pad && $later <= $target} {
+                    set best $master
+                    set best_arrival $later
+                    break
+                }
+                set final 1
+                if {abs($later - $target) < abs($best_arrival - $target)} {
+                    set best $master
+                    set best_arrival $later
+                }
+            }
+            if {$best eq ""} {
                 break
             }
+            incr count
+            $pin disconnect
+            lassign [tbr_place_clock_buffer "${name}_clock_delay_$count" $best $pin_x $pin_y] buffer net
+            [$buffer findITerm A] connect $previous
+            $pin connect $net
             set previous $net
-            set arrival $later
+            set arrival $best_arrival
         }
         estimate_parasitics -placement
         set arrival [tbr_pin_arrival $pin]
