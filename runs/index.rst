@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Times are UTC, on
-2026-12-20 up to the row at 20:39, on 2026-12-21 after it, and on 2026-12-22
-from the row at 00:16. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
+2026-12-20 up to the row at 20:39, on 2026-12-21 after it, on 2026-12-22
+from the row at 00:16, and on 2026-12-23 from the row at 00:39. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
 ideal clocks before the clock tree, 30 ps setup and 8 ps hold uncertainty and
 5% derates. Utilization is standard-cell area over the core less the macros
 (the specification's definition). Overflow is global routing's. DRC is the
@@ -153,6 +153,27 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             clock-chains)
 23:47  tbr_top    4353cd6  glob. rt.  --        --      --         --        --     --      tree without NDRs (not committed): 34 of
                                                                                             50 iterations, stopped unfinished
+00:39  tbr_slice  6cf349c  placement  +28.5     0       -15.6      --        --     31,211  empty build folder; a buffer at each
+                                                                                            scan input; 39.9%
+00:40  tbr_slice  6cf349c  tree       +0.2      0       +8.5       --        --     --      795 hold buffers, as ac85c11
+00:44  tbr_slice  6cf349c  glob. rt.  +4.8      0       +12.0      0         --     --      50 iterations allowed
+01:24  tbr_slice  6cf349c  det. rt.   +4.8      0       +12.0      0         901    --      six passes
+01:51  tbr_slice  6cf349c  final      +80.3     0       -21.9      --        833    --      repair stage's route; the flow's
+                                                                                            extraction
+01:03  tbr_top    6cf349c  tree       -185.8    -2.890  +7.9       --        --     --      scripts of ac85c11 on the slice's tree
+                                                                                            views: 11,566 BUFx2 hold buffers
+01:29  tbr_top    6cf349c  glob. rt.  --        --      --         7,634     --     --      scratch, that tree, ten iterations, no
+                                                                                            clock rules; decoder buffers north of
+                                                                                            the slices (2026-12-23-top-tree-hold)
+02:32  tbr_slice  6cf349c  sign-off   +11.5     0       +9.6       --        833    --      SIGNOFF OPEN, 20 groups pass;
+                                                                                            port_buffers passes
+                                                                                            (2026-12-23-slice-signoff)
+02:11  tbr_top    c151aed  placement  +0.8      0       -7.1       --        --     55,729  routed slice views; north strip 33.9%
+02:32  tbr_top    c151aed  tree       -107.3    -0.356  +4.7       --        --     --      slice pins within 3.2 ps; 7,511 delay
+                                                                                            cells; no decoder hold cell
+                                                                                            (2026-12-23-top-tree-hold)
+03:15  tbr_top    c151aed  glob. rt.  --        --      --         376       --     55,729  scratch, the placement alone, ten
+                                                                                            iterations
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

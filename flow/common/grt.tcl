@@ -19,7 +19,7 @@ foreach {layers adjustment} $::env(TBR_LAYER_ADJUSTMENTS) {
 set_macro_extension $::env(TBR_MACRO_EXTENSION)
 # End with any overflow left reported, so that its congestion report and database are kept
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose \
+global_route -congestion_iterations $::env(TBR_GRT_ITERATIONS) -congestion_report_file $reports/8_grt_congestion.rpt -verbose \
     -allow_congestion
 
 # Repair setup at SS and hold at FF on global-route parasitics, then route the changed nets again

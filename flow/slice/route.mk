@@ -9,6 +9,9 @@ export TBR_CLOCK_LAYERS = M4-M6
 # route read -209 ps. With M6 left whole, hold read -104 ps before repair.
 export TBR_LAYER_ADJUSTMENTS = M2-M5 0.25 M6 0
 
+# Global route's congestion iterations
+export TBR_GRT_ITERATIONS = 50
+
 # Keep guides out of the gcells that a macro's edge cuts
 export TBR_MACRO_EXTENSION = 2
 

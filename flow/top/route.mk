@@ -8,5 +8,14 @@ export TBR_CLOCK_LAYERS = M4-M7
 # 42,600 with these two left whole, while M5 and M7 carried under 5% of their capacity.
 export TBR_LAYER_ADJUSTMENTS = M2-M3 0.25 M4 0 M5 0.25 M6 0 M7 0.25
 
+# Stop global route's congestion iterations after ten. On the tree of c151aed the overflow, all in
+# the gather, read 14,935 in the congestion report after two iterations, 13,102 after six and
+# 13,335 after eight, while each iteration from the 18th took about five minutes.
+export TBR_GRT_ITERATIONS = 10
+
 # Keep guides out of the gcells that a macro's edge cuts
 export TBR_MACRO_EXTENSION = 2
+
+# Stop detailed routing after six passes, as the slice does, so that a route of the gather with
+# global route's overflow left ends in bounded time.
+export TBR_DROUTE_END_ITER = 6
