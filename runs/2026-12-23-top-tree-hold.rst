@@ -134,7 +134,10 @@ ten (``TBR_GRT_ITERATIONS``) and ends with what is left:
    Total          6563598       1768114           26.94%            19 / 11 / 12892
 
 The placement alone overflows by 376 after ten iterations, so the tree
-stage's clock nets and delay cells in the gather make the rest. On
-global-route parasitics setup read -182.4 ps (TNS -10.1 ns, 365 endpoints)
+stage's clock nets and delay cells in the gather make the rest. In the box
+of x = 150 to 250 um and y = 140 to 235 um, the tree stage raised the count
+of cells from 10,573 (3,273 of them flops) to 14,046 and their area from
+1,964 to 2,392 um2 with 636 clock buffers and 2,667 delay cells, and 652
+clock nets have a pin there. On global-route parasitics setup read -182.4 ps (TNS -10.1 ns, 365 endpoints)
 and hold -71.5 ps at ``high_word`` registers of the gather (1,127
 endpoints), and repair added 123 buffers and 741 delay cells.

@@ -174,6 +174,12 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             (2026-12-23-top-tree-hold)
 03:15  tbr_top    c151aed  glob. rt.  --        --      --         376       --     55,729  scratch, the placement alone, ten
                                                                                             iterations
+03:20  tbr_top    c151aed  glob. rt.  -182.4    -10.07  -71.5      12,892    --     --      ten iterations, all in the gather; slack
+                                                                                            before the stage's repair
+                                                                                            (2026-12-23-top-tree-hold)
+04:38  tbr_top    c151aed  det. rt.   --        --      --         12,892    35935  --      scratch, two passes on a global route
+                                                                                            without the stage's repair: 57,252 after
+                                                                                            the first
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

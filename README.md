@@ -9,27 +9,29 @@ layer 2. It is built in ASAP7 at 1.0 GHz as four identical hardened slices
 (`tbr_slice`, one per decoder) under a top (`tbr_top`) that holds the
 descriptor scheduler, the DMA gather and the register port.
 
-![tbr_top placed (commit e706715, density map): four slices in a row under the 70 um north strip](runs/tbr_top_place.png)
+![tbr_top placed (commit c151aed, density map): four slices in a row under the 70 um north strip](runs/tbr_top_place.png)
 
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans, and the bench passes on the RTL with coverage and
 mutation checks in CI. The slice is routed to GDS and its views are written;
-in its last whole sign-off run (runs/2026-12-22-slice-signoff.rst) setup
-and hold, data slew, port skew, structure, crossings, equivalence and the
-bench pass, while the router's violations, DRC faults and LVS shorts stay
-at the slot table's pin edge, and the clock slew at one leaf and one
-unbuffered scan input miss their bars. The top places at -32.0 ps (shift
-paths timed at the functional clock) after its AW requests were put
-through a register (runs/2026-12-21-top-arbiter-and-tree.rst) and its
-north strip was made
-70 um tall, with the die 2.10 times as wide as tall, since global route
-overflowed round the staging SRAMs in the 58 um strip
-(runs/2026-12-21-top-strip-height.rst). Its clock tree stage drives each
+in its last whole sign-off run (runs/2026-12-23-slice-signoff.rst, commit
+`6cf349c`) setup and hold, port buffers, structure, crossings, equivalence
+and the bench pass, while the router's violations, DRC faults and LVS shorts
+stay at the slot table's pin edge, the IR drop at the table is over the
+slice's share, and the clock slew at one leaf, the port skew and the data
+slew at eight pins miss their bars by small amounts. The top places at
++0.8 ps on the routed slice's views. Its clock tree stage drives each
 slice's clock pin through a buffer chain of its own and delays the top's
-register tree at its root, so that the slices' pins come within 9 ps of
-each other and of the arrival wanted, and it ends at -86.4 ps setup (slice
-3's scan outputs) and -7.7 ps hold (runs/2026-12-22-top-slice-clock-chains.rst). The top has no GDS and no whole sign-off run. Every open
-sign-off item stands in [signoff/pending](signoff/pending) with its figure.
+register tree at its root, so that the slices' pins come within 3.2 ps of
+the arrival wanted, and it repairs hold with delay cells (7,511), ending at
+-107.3 ps setup, from shift paths that the functional SDC times at 1 GHz,
+and +4.7 ps hold (runs/2026-12-23-top-tree-hold.rst, commit `c151aed`).
+Global route of that tree stops after ten congestion iterations with
+12,892 overflow, all horizontal in the gather, where the tree's clock nets
+and delay cells crowd a placement that alone overflows by 376. The top has
+no detailed route of its own flow, no GDS and no whole sign-off run. Every
+open sign-off item stands in [signoff/pending](signoff/pending) with its
+figure.
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -41,42 +43,42 @@ sustained beats per 1,000 cycles.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `ac85c11` to GDS and
+Slice figures come from the slice flow of commit `6cf349c` to GDS and
 views and from signoff's whole run on them, and where a row names
 `1663679`, from that commit's runs (the last with `--record`).
-Top figures come from the top flow on the slice's clock tree views:
-placement of commit `e706715` and its clock tree stage with the scripts of
-`ac85c11`, earlier the placement of `22ca637` (the 70 um strip) and scratch
-builds of `347dd46` with other heights of the north strip. All ran on
-2026-12-21 and 2026-12-22 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is with
+Top figures come from the top flow of commit `c151aed` on the routed
+slice's views: placement, the clock tree stage and global route, earlier
+the placement of `22ca637` (the 70 um strip) and scratch builds of
+`347dd46` with other heights of the north strip. All ran from 2026-12-21 to
+2026-12-23 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is with
 ideal clocks. Function figures come from signoff's bench, coverage and
 mutation checks of the top on commit `210f843` and of the slice in its whole
-runs on `1663679`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
+runs on `1663679` and `6cf349c`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +5.0 ps in signoff's whole run on the routed slice (ac85c11), +9.5 ps in the recorded run of 1663679; top: -32.0 ps placed (e706715), -86.4 ps after the tree stage of ac85c11 with its hold buffers (TNS -0.757 ns: slice 3's scan outputs, shift paths timed at the functional clock, then decoder inputs at -42.0 ps; runs/2026-12-22-top-slice-clock-chains.rst) | slice met; top open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +8.0 ps in signoff's whole run on ac85c11, both modes; top: -7.7 ps at two staging SRAM inputs after the tree stage of ac85c11, with 12,368 hold buffers (4,809 endpoints below zero before repair on e706715, 1,841 with the slice clock chains) | slice met, top open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +11.5 ps in signoff's whole run on the routed slice (6cf349c), +9.5 ps in the recorded run of 1663679; top: +0.8 ps placed (c151aed), -107.3 ps after its tree stage (TNS -0.356 ns: scan inputs into slice 3, shift paths timed at the functional clock, then the odd staging SRAM's write data at -28.2 ps), -182.4 ps on global-route parasitics before repair (runs/2026-12-23-top-tree-hold.rst) | slice met; top open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +9.6 ps in signoff's whole run on 6cf349c, both modes; top: +4.7 ps after the tree stage of c151aed with 7,511 delay cells at a 5 ps margin (11,566 BUFx2 at 10 ps before), -71.5 ps on global-route parasitics before repair added 741 more | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | slice: signoff's crossings, sdc, constrained and exceptions checks pass on the routed slice; top: sdc, constrained and exceptions pass on its clock tree database (`--early`) | slice met; top open: no whole run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
-| Slice utilization | 46% routed | 43.4% on the routed slice of 1663679 (`make layout-figures-slice`: 4,877 of 11,236 um2) | open: 2.6 points under the plan, within the project check's band of 40 to 52% |
+| Slice utilization | 46% routed | 43.5% on the routed slice of 6cf349c (`make layout-figures-slice`: 4,891 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 234.9 um (2.10 : 1) since 22ca637; 2.21 : 1 with a 58 um strip, which overflowed global route by 48,163 after ten congestion iterations against 189 at 70 um (runs/2026-12-21-top-strip-height.rst) | open: below 2.2 to give the north strip room to route |
 | Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch cover 33.5% of the die's width; the slice routes on M2 to M6 | open: the top is not routed |
-| SLVT share | <= 32% per level | slice 8.9%, top 5.7% of placed cells (1663679, 22ca637) | met at placement |
-| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table, unchanged by its move; top not run (feed points in signoff/tbr_top_feed.toml) | open |
+| SLVT share | <= 32% per level | slice 9.1% of routed cells (6cf349c), top 7.5% of placed cells (c151aed) | met; top not routed |
+| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table, unchanged by its move and again on 6cf349c; top not run (feed points in signoff/tbr_top_feed.toml) | open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,521 synthesized (`tbr_top` alone, 347dd46), 44,880 without buffers and ties; 55,547 placed (22ca637) | measured size, above plan; signoff's size check passes (at most 45,000) |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 + 55,547) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains of 5,942, 5,942 and 5,943 flops and 1 reg_clk chain of 83 (stitched placement of 210f843); shift simulated through all 20 chains of that top with four routed slice netlists (`make scan-shift-top`, 40,398 flops, PASS), and through the routed slice of 1663679 | slice met; top open: not routed |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains of 5,942, 5,942 and 5,943 flops and 1 reg_clk chain of 83 (stitched placement of 210f843); shift simulated through all 20 chains of that top with four routed slice netlists (`make scan-shift-top`, 40,398 flops, PASS), and through the routed slice of 6cf349c (4 chains, 5,622 flops, PASS) | slice met; top open: not routed |
 | No control output unknown after reset | four-state simulation | slice and top pass on 6d23acd | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
-| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679 | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
-| Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
-| Routing, DRC, LVS | clean | slice: 792 router violations, 14 routing rules, 74 routed shorts and 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (ac85c11; an M5 blockage there made it worse); top not routed: global route of the tree stage of ac85c11 did not clear its overflow in 50 congestion iterations and was stopped without a figure; earlier it overflowed by 48,163 after ten iterations with the 58 um strip, and by 189 with the 70 um strip now committed (scratch builds of 347dd46) | open |
+| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11 and 6cf349c | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
+| Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
+| Routing, DRC, LVS | clean | slice: 833 router violations, 15 routing items with 137 M4 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (6cf349c; an M5 blockage there made it worse); top: global route of the tree stage of c151aed ends after ten congestion iterations at 12,892 overflow in the gather (376 for the placement alone); not detail-routed by its flow | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
