@@ -38,8 +38,10 @@ foreach term [$block getBTerms] {
 }
 puts "south strip: $south_buffers decoder port buffers"
 
-# Place globally, timing driven
-global_placement -timing_driven -density $::env(TBR_PLACE_DENSITY)
+# Place globally, timing and routability driven
+# Without routability, the tree stage's clock nets and delay cells in the gather left 12,892
+# overflow after ten congestion iterations of global route; with it, 3,084.
+global_placement -timing_driven -routability_driven -density $::env(TBR_PLACE_DENSITY)
 
 # Repair slew, capacitance and fanout, then legalize. The scan enable is freed from its
 # case analysis first, since repair skips a constant net and it drives every SE pin.
