@@ -141,3 +141,54 @@ of cells from 10,573 (3,273 of them flops) to 14,046 and their area from
 clock nets have a pin there. On global-route parasitics setup read -182.4 ps (TNS -10.1 ns, 365 endpoints)
 and hold -71.5 ps at ``high_word`` registers of the gather (1,127
 endpoints), and repair added 123 buffers and 741 delay cells.
+
+The stage's closing ``global_route -end_incremental``, which routes again
+the nets that repair and legalization touched, then ran on one core for about 85
+minutes without a line of output and was stopped at 05:10 UTC, so the
+flow's global route of this tree has no database.
+
+Routability-driven placement
+----------------------------
+
+A scratch build placed the top with ``-routability_driven`` added to
+``global_placement``, then ran the flow's stitch and tree stages and ten
+iterations of global route on it, at four threads as the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``c151aed``
+     - routability driven
+   * - placed setup WNS (ps)
+     - +0.8
+     - -9.8
+   * - tree stage setup WNS / TNS
+     - -107.3 ps / -0.356 ns
+     - -90.9 ps / -0.985 ns
+   * - tree stage hold, delay cells
+     - +4.7 ps, 7,511
+     - +1.5 ps, 9,193
+   * - slice pins against their target (ps)
+     - -3.2 to +0.7
+     - +0.1 to +0.9
+   * - overflow after ten iterations
+     - 12,892 (M2 2,145, M4 5,149, M6 5,498)
+     - 3,084 (M2 429, M4 654, M6 1,976)
+
+``66c607f`` makes the change. A scratch detailed route of two passes on
+the global route of ``c151aed`` (without the stage's repair) ended with
+57,252 violations after the first pass and 35,935 after the second, in 16
+and 15 minutes at seven threads, so a route of the gather as placed before
+the change would not have come near clean in six passes.
+
+Open
+----
+
+Hold repair on the tree still adds thousands of delay cells in the gather,
+and global-route parasitics show hold 71.5 ps worse than the placement
+estimate, so the tree's gated branches there need fewer levels and more
+common path with the staging SRAMs' clock. The staging SRAMs' write data
+cannot take an earlier SRAM clock while the select from
+``u_axi_write.order_rptr`` arrives at +7.2 ps. The scan ports' budgets in
+the slice leave the top's 450 um of wire to slice 3 no time at 1 GHz.

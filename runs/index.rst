@@ -175,11 +175,15 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 03:15  tbr_top    c151aed  glob. rt.  --        --      --         376       --     55,729  scratch, the placement alone, ten
                                                                                             iterations
 03:20  tbr_top    c151aed  glob. rt.  -182.4    -10.07  -71.5      12,892    --     --      ten iterations, all in the gather; slack
-                                                                                            before the stage's repair
+                                                                                            before the stage's repair; its closing
+                                                                                            incremental route stopped after 85 min
                                                                                             (2026-12-23-top-tree-hold)
 04:38  tbr_top    c151aed  det. rt.   --        --      --         12,892    35935  --      scratch, two passes on a global route
                                                                                             without the stage's repair: 57,252 after
                                                                                             the first
+05:07  tbr_top    66c607f  glob. rt.  --        --      --         3,084     --     55,687  scratch, routability-driven placement
+                                                                                            (-9.8 ps placed), its tree (-90.9 ps,
+                                                                                            9,193 delay cells), ten iterations
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
