@@ -176,7 +176,8 @@ iterations of global route on it, at four threads as the flow:
      - 12,892 (M2 2,145, M4 5,149, M6 5,498)
      - 3,084 (M2 429, M4 654, M6 1,976)
 
-``66c607f`` makes the change. A scratch detailed route of two passes on
+``66c607f`` makes the change, and the flow's own placement, tree stage and
+global route of it then gave these figures to the digit (05:47 UTC). A scratch detailed route of two passes on
 the global route of ``c151aed`` (without the stage's repair) ended with
 57,252 violations after the first pass and 35,935 after the second, in 16
 and 15 minutes at seven threads, so a route of the gather as placed before

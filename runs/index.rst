@@ -184,6 +184,9 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 05:07  tbr_top    66c607f  glob. rt.  --        --      --         3,084     --     55,687  scratch, routability-driven placement
                                                                                             (-9.8 ps placed), its tree (-90.9 ps,
                                                                                             9,193 delay cells), ten iterations
+05:47  tbr_top    66c607f  glob. rt.  --        --      --         3,084     --     55,687  the flow, as the scratch build at 05:07
+                                                                                            to the digit (placed -9.8 ps, tree
+                                                                                            -90.9 ps, 9,193 delay cells)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -29,8 +29,7 @@ and +4.7 ps hold (runs/2026-12-23-top-tree-hold.rst, commit `c151aed`).
 Global route of that tree stops after ten congestion iterations with
 12,892 overflow, all horizontal in the gather, where the tree's clock nets
 and delay cells crowd a placement that alone overflows by 376. Placed
-routability driven (`66c607f`), a scratch build of the same stages left
-3,084. The top has no detailed route of its own flow, no GDS and no whole
+routability driven (`66c607f`), the flow's global route leaves 3,084. The top has no detailed route of its own flow, no GDS and no whole
 sign-off run. Every
 open sign-off item stands in [signoff/pending](signoff/pending) with its
 figure.
@@ -80,7 +79,7 @@ runs on `1663679` and `6cf349c`, and from the bench's runs at seeds 1 to 8 on `3
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11 and 6cf349c | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
-| Routing, DRC, LVS | clean | slice: 833 router violations, 15 routing items with 137 M4 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (6cf349c; an M5 blockage there made it worse); top: global route of the tree stage of c151aed ends after ten congestion iterations at 12,892 overflow in the gather (376 for the placement alone), 3,084 in a scratch build placed routability driven (66c607f); not detail-routed by its flow | open |
+| Routing, DRC, LVS | clean | slice: 833 router violations, 15 routing items with 137 M4 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (6cf349c; an M5 blockage there made it worse); top: global route of the tree stage of c151aed ends after ten congestion iterations at 12,892 overflow in the gather (376 for the placement alone), 3,084 placed routability driven (66c607f); not detail-routed by its flow | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
@@ -106,10 +105,10 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 
 `make test` runs three lanes side by side (the slice's checks with the
 unit benches, the top's checks, and the flow). On a fresh clone of commit
-`a91e448`, with the slice flow on seven cores, it took 47 minutes, most of
-it signoff's mutation and coverage checks of each level; its unit step
-failed on the top bench's record probe, which `b6b43f2` mends. The CI run of
-the previous landing took 56 minutes. The project aims at 20.
+`21212c2`, with an empty HOME, on eleven cores (the slice flow on eight of
+them) while another build used the other four, it passed its 8 steps in 33
+minutes, most of it signoff's mutation and coverage checks of each level.
+The project aims at 20.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
