@@ -177,7 +177,14 @@ iterations of global route on it, at four threads as the flow:
      - 3,084 (M2 429, M4 654, M6 1,976)
 
 ``66c607f`` makes the change, and the flow's own placement, tree stage and
-global route of it then gave these figures to the digit (05:47 UTC). A scratch detailed route of two passes on
+global route of it then gave these figures to the digit (05:47 UTC). On
+its global-route parasitics, before the stage's repair, setup read -91.6 ps
+(TNS -1.96 ns, 277 endpoints, against -182.4 ps on ``c151aed``) and hold
+-113.4 ps at the gather's ``low_word`` registers (1,292 endpoints, against
+-71.5 ps). Setup repair brought setup to -59.2 ps (TNS -0.195 ns, 5
+endpoints, the worst at ``u_axi_resp.comp_ctx``). The run was stopped in
+the hold repair that follows at 06:01 UTC, when the
+session's time ran out, so this stage has no database either. A scratch detailed route of two passes on
 the global route of ``c151aed`` (without the stage's repair) ended with
 57,252 violations after the first pass and 35,935 after the second, in 16
 and 15 minutes at seven threads, so a route of the gather as placed before

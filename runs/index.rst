@@ -184,9 +184,11 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 05:07  tbr_top    66c607f  glob. rt.  --        --      --         3,084     --     55,687  scratch, routability-driven placement
                                                                                             (-9.8 ps placed), its tree (-90.9 ps,
                                                                                             9,193 delay cells), ten iterations
-05:47  tbr_top    66c607f  glob. rt.  --        --      --         3,084     --     55,687  the flow, as the scratch build at 05:07
+05:47  tbr_top    66c607f  glob. rt.  -91.6     -1.960  -113.4     3,084     --     55,687  the flow, as the scratch build at 05:07
                                                                                             to the digit (placed -9.8 ps, tree
-                                                                                            -90.9 ps, 9,193 delay cells)
+                                                                                            -90.9 ps, 9,193 delay cells); slack
+                                                                                            before the stage's repair, stopped in
+                                                                                            it at 06:01
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

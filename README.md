@@ -58,8 +58,8 @@ runs on `1663679` and `6cf349c`, and from the bench's runs at seeds 1 to 8 on `3
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +11.5 ps in signoff's whole run on the routed slice (6cf349c), +9.5 ps in the recorded run of 1663679; top: +0.8 ps placed (c151aed), -107.3 ps after its tree stage (TNS -0.356 ns: scan inputs into slice 3, shift paths timed at the functional clock, then the odd staging SRAM's write data at -28.2 ps), -182.4 ps on global-route parasitics before repair (runs/2026-12-23-top-tree-hold.rst) | slice met; top open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +9.6 ps in signoff's whole run on 6cf349c, both modes; top: +4.7 ps after the tree stage of c151aed with 7,511 delay cells at a 5 ps margin (11,566 BUFx2 at 10 ps before), -71.5 ps on global-route parasitics before repair added 741 more | slice met, top open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +11.5 ps in signoff's whole run on the routed slice (6cf349c), +9.5 ps in the recorded run of 1663679; top: -9.8 ps placed routability driven (66c607f; +0.8 ps on c151aed), -90.9 ps after its tree stage (TNS -0.985 ns; -107.3 ps on c151aed, from scan inputs into slice 3, shift paths timed at the functional clock, then the odd staging SRAM's write data at -28.2 ps), -182.4 ps on global-route parasitics of c151aed before repair (runs/2026-12-23-top-tree-hold.rst) | slice met; top open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +9.6 ps in signoff's whole run on 6cf349c, both modes; top: +1.5 ps after the tree stage of 66c607f with 9,193 delay cells at a 5 ps margin (7,511 on c151aed, 11,566 BUFx2 at 10 ps before), and -71.5 ps on global-route parasitics of c151aed before repair added 741 more | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | slice: signoff's crossings, sdc, constrained and exceptions checks pass on the routed slice; top: sdc, constrained and exceptions pass on its clock tree database (`--early`) | slice met; top open: no whole run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
