@@ -55,12 +55,22 @@ proc tbr_located {insts} {
     return $items
 }
 
+# Place the smallest buffer at a port's pin, from net input to net output
+proc tbr_port_buffer {name input output term} {
+    lassign $::env(MIN_BUF_CELL_AND_PORTS) master_name input_pin output_pin
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    [$buffer findITerm $input_pin] connect $input
+    [$buffer findITerm $output_pin] connect $output
+    lassign [$term getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Stitch the scan flops of one clock domain into chains from scan_in[first] to scan_out[first+count-1]
 # The flops are cut into equal runs along the serpentine order. A chain must not end on a
 # synchronizer's first stage, so such a flop trades places with the one before it.
 proc tbr_stitch_domain {clock first count band_um {no_end_pattern ""}} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -97,7 +107,6 @@ proc tbr_stitch_domain {clock first count band_um {no_end_pattern ""}} {
         lappend ordered {*}[tbr_serpentine [tbr_located [dict get $groups $net]] $band_um]
     }
     puts "$clock: $total scan flops on [dict size $groups] clock nets"
-    set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set port [expr {$first + $chain}]
@@ -117,12 +126,7 @@ proc tbr_stitch_domain {clock first count band_um {no_end_pattern ""}} {
             $in_term connect $in_net
         }
         set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
-        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
-        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $in_net
-        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $previous
-        lassign [$in_term getFirstPinLocation] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        tbr_port_buffer "scan_in_buffer_$port" $in_net $previous $in_term
 
         # Link each flop's SI to the QN of the flop before it
         foreach inst $members {
@@ -144,12 +148,7 @@ proc tbr_stitch_domain {clock first count band_um {no_end_pattern ""}} {
                 $iterm disconnect
             }
         }
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
-        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]] connect $previous
-        [$buffer findITerm [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]] connect $out_net
-        lassign [[$block findBTerm "scan_out\[$port\]"] getFirstPinLocation] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        tbr_port_buffer "scan_out_buffer_$port" $previous $out_net [$block findBTerm "scan_out\[$port\]"]
         puts "chain $port: $clock, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
     }
 }

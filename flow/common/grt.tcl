@@ -17,8 +17,9 @@ foreach {layers adjustment} $::env(TBR_LAYER_ADJUSTMENTS) {
 # Keep guides out of the gcells that a macro's edge cuts. Without this, a guide crossed an
 # SRAM on M3 next to its pins, and the detailed router found no path there (DRT-0255).
 set_macro_extension $::env(TBR_MACRO_EXTENSION)
-# End with any overflow left reported, so that its congestion report and database are kept
 pin_access
+
+# End with any overflow left reported, so that its congestion report and database are kept
 global_route -congestion_iterations $::env(TBR_GRT_ITERATIONS) -congestion_report_file $reports/8_grt_congestion.rpt -verbose \
     -allow_congestion
 

@@ -18,6 +18,27 @@ proc tbr_place_clock_buffer {name master x y} {
     return [list $inst $net]
 }
 
+# Put a pad of the master between a slice pin and the net that drives it, and return {pad net}
+proc tbr_add_pad {pin previous name master x y} {
+    $pin disconnect
+    lassign [tbr_place_clock_buffer $name $master $x $y] buffer net
+    [$buffer findITerm A] connect $previous
+    $pin connect $net
+    return [list $buffer $net]
+}
+
+# The pin's arrival at SS with a pad of the master added, which is then taken away again
+proc tbr_pad_arrival {pin previous name master x y} {
+    lassign [tbr_add_pad $pin $previous "${name}_clock_delay_trial" $master $x $y] buffer net
+    estimate_parasitics -placement
+    set later [tbr_pin_arrival $pin]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $pin connect $previous
+    return $later
+}
+
 proc tbr_pin_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
@@ -110,42 +131,37 @@ proc tbr_drive_slice_clocks {detached} {
         set name [$inst getName]
         set arrival [tbr_pin_arrival $pin]
         set count 0
-        set final 0
-        while {!$final && $arrival < $target} {
+        while {$arrival < $target} {
+            set later [tbr_pad_arrival $pin $previous $name $step_pad $pin_x $pin_y]
+            if {$later <= $target} {
+                incr count
+                set previous [lindex [tbr_add_pad $pin $previous "${name}_clock_delay_$count" $step_pad $pin_x $pin_y] 1]
+                set arrival $later
+                continue
+            }
+
+            # Last pad: the size nearest the target, if any comes nearer than no pad
             set best ""
             set best_arrival $arrival
-            foreach master [concat [list $step_pad] $pad_masters] {
-                $pin disconnect
-                lassign [tbr_place_clock_buffer "${name}_clock_delay_trial" $master $pin_x $pin_y] buffer net
-                [$buffer findITerm A] connect $previous
-                $pin connect $net
-                estimate_parasitics -placement
-                set later [tbr_pin_arrival $pin]
-                $pin disconnect
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
-                $pin connect $previous
-                if {$master eq $step_pad && $later <= $target} {
-                    set best $master
-                    set best_arrival $later
-                    break
+            if {abs($later - $target) < abs($arrival - $target)} {
+                set best $step_pad
+                set best_arrival $later
+            }
+            foreach master $pad_masters {
+                if {$master eq $step_pad} {
+                    continue
                 }
-                set final 1
+                set later [tbr_pad_arrival $pin $previous $name $master $pin_x $pin_y]
                 if {abs($later - $target) < abs($best_arrival - $target)} {
                     set best $master
                     set best_arrival $later
                 }
             }
-            if {$best eq ""} {
-                break
+            if {$best ne ""} {
+                incr count
+                tbr_add_pad $pin $previous "${name}_clock_delay_$count" $best $pin_x $pin_y
             }
-            incr count
-            $pin disconnect
-            lassign [tbr_place_clock_buffer "${name}_clock_delay_$count" $best $pin_x $pin_y] buffer net
-            [$buffer findITerm A] connect $previous
-            $pin connect $net
-            set previous $net
-            set arrival $best_arrival
+            break
         }
         estimate_parasitics -placement
         set arrival [tbr_pin_arrival $pin]
