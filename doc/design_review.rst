@@ -88,7 +88,10 @@ First review
        two scan outputs (runs 2026-12-21-top-strip-height). After the tree
        stage of ``ac85c11``, with propagated clocks and hold buffers:
        -86.4 ps, and none of the 20 worst paths at SS is on a read bus
-       (runs 2026-12-22-top-slice-clock-chains). Not routed.
+       (runs 2026-12-22-top-slice-clock-chains). After the tree stage of the
+       routability-driven placement of ``66c607f``: -90.9 ps, again with no
+       read bus among the 20 worst paths of any group at SS (runs
+       2026-12-23-top-tree-hold). Not detail-routed.
    * - R5
      - A single-CB TB has no CRC24B and always fails. Every CRC16 TB and
        every TB up to 8,424 bits has ``C = 1`` and no CRC24B (TS 38.212,
@@ -146,8 +149,9 @@ First review
        passes) on the stitched netlists of both levels: a pattern goes through
        every chain, 4 in the slice and 20 at the top with the four slice
        netlists (39,601 flops), and comes out after exactly the chain's
-       length. The floorplan check confirms on the placed slice that every
-       flop is a scan flop with its SE pin on ``scan_en``.
+       length. It passes on the routed slice of ``6cf349c`` as well (4
+       chains, 5,622 flops). The floorplan check confirms on the placed slice
+       that every flop is a scan flop with its SE pin on ``scan_en``.
    * - R10
      - The utilization definition is not sign-off's figure. With the macros
        at 42% of the slice core, sign-off's ``utilisation_pct`` reads 69%
@@ -159,8 +163,9 @@ First review
        The slice is sized for about 40% at placement.
      - Floorplan check (``scripts/check_floorplan.py``) in CI (passes): it
        measures 39.9% on the placed slice of ``1663679``. ``make
-       layout-figures-slice`` measures 43.4% on the routed slice of the same
-       commit (passes its band of 40 to 52%, 2.6 points under the 46% plan).
+       layout-figures-slice`` measures 43.5% on the routed slice of
+       ``6cf349c`` (passes its band of 40 to 52%, 2.5 points under the 46%
+       plan).
    * - R11
      - The IR-drop split gives the top too little. The SRAMs alone draw
        1.33 W/mm2, about 1.8 W/mm2 with logic. An ASAP7 mesh to M9 fed at
@@ -171,8 +176,9 @@ First review
        straps above its M7 straps and is fed at the chip grid's pads as
        strap segments. Scaled to 1.8 W/mm2 the reference mesh would drop
        about 3.0%, so the top grid must be stronger than it.
-     - signoff's ``ir`` check on the routed slice of ``1663679``: 1.21%
-       against the slice's 0.75% share (fails, at the slot table), and
+     - signoff's ``ir`` check on the routed slices of ``1663679`` and
+       ``6cf349c``: 1.21% against the slice's 0.75% share (fails, at the
+       slot table), and
        ``make layout-figures-slice`` gives the same split figure. The top
        has no IR run yet, since it is not routed.
    * - R12

@@ -9,7 +9,7 @@ layer 2. It is built in ASAP7 at 1.0 GHz as four identical hardened slices
 (`tbr_slice`, one per decoder) under a top (`tbr_top`) that holds the
 descriptor scheduler, the DMA gather and the register port.
 
-![tbr_top placed (commit c151aed, density map): four slices in a row under the 70 um north strip](runs/tbr_top_place.png)
+![tbr_top placed routability driven (commit 66c607f, density map): four slices in a row under the 70 um north strip](runs/tbr_top_place.png)
 
 The design is not signed off. Both levels are placed at full size on their
 designed floorplans, and the bench passes on the RTL with coverage and
@@ -67,7 +67,7 @@ runs on `1663679` and `6cf349c`, and from the bench's runs at seeds 1 to 8 on `3
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 234.9 um (2.10 : 1) since 22ca637; 2.21 : 1 with a 58 um strip, which overflowed global route by 48,163 after ten congestion iterations against 189 at 70 um (runs/2026-12-21-top-strip-height.rst) | open: below 2.2 to give the north strip room to route |
 | Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch cover 33.5% of the die's width; the slice routes on M2 to M6 | open: the top is not routed |
-| SLVT share | <= 32% per level | slice 9.1% of routed cells (6cf349c), top 7.5% of placed cells (c151aed) | met; top not routed |
+| SLVT share | <= 32% per level | slice 9.1% of routed cells (6cf349c), top 7.6% of placed cells (66c607f; 7.5% on c151aed) | met; top not routed |
 | Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table, unchanged by its move and again on 6cf349c; top not run (feed points in signoff/tbr_top_feed.toml) | open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,521 synthesized (`tbr_top` alone, 347dd46), 44,880 without buffers and ties; 55,547 placed (22ca637) | measured size, above plan; signoff's size check passes (at most 45,000) |
