@@ -16,6 +16,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# Give every pin the data slew limit, since the slice's views carry none on their pins. Without it
+# the 450 um net from scan_in[19] to slice 3 was left unbuffered, at 704 ps on the slice pin.
+set_max_transition 320 [current_design]
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

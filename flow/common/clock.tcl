@@ -100,3 +100,38 @@ proc tbr_attach_sram_clocks {detached} {
         puts [format "%s clk on %s, %.1f um from its driver" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     }
 }
+
+# Move each tree buffer that drives registers to the mean of its loads when it lies farther than
+# reach from that mean. The builder's branch points can fall on an SRAM: at the top, legalization
+# then left a gather leaf buffer 70 to 95 um from its flops, and that leaf, routed on M2 and M3,
+# came 124 ps late at FF on global-route parasitics.
+proc tbr_pull_clock_leaves {reach} {
+    set limit [ord::microns_to_dbu $reach]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![tbr_drives_registers [$output getNet]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set mean_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set mean_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$inst getLocation] x y
+        if {abs($x - $mean_x) + abs($y - $mean_y) > $limit} {
+            $inst setLocation $mean_x $mean_y
+            incr moved
+        }
+    }
+    puts "moved $moved leaf buffers of the tree to their registers"
+}

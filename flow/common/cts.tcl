@@ -26,6 +26,11 @@ clock_tree_synthesis -buf_list $::env(TBR_CTS_BUFFERS) -root_buf $::env(TBR_CTS_
     -sink_clustering_max_diameter $::env(TBR_CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$::env(TBR_CTS_OPTIONS)
 tbr_attach_sram_clocks $detached
 
+# Bring leaf buffers back to their registers
+if {[info exists ::env(TBR_CLOCK_LEAF_REACH)]} {
+    tbr_pull_clock_leaves $::env(TBR_CLOCK_LEAF_REACH)
+}
+
 # Drive the slices from the port, their own tree's insertion ahead of the registers
 if {[llength $slices] > 0} {
     set ::clock_tree_built 1

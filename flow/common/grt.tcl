@@ -23,15 +23,18 @@ pin_access
 global_route -congestion_iterations $::env(TBR_GRT_ITERATIONS) -congestion_report_file $reports/8_grt_congestion.rpt -verbose \
     -allow_congestion
 
-# Repair setup at SS and hold at FF on global-route parasitics, then route the changed nets again
+# Repair setup at SS and hold at FF on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
 tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
+
+# Route the whole design again, within the same iterations. An incremental route of the changed
+# nets is not bounded by them: on the top, with overflow left, it ran 85 minutes on one core.
+global_route -congestion_iterations $::env(TBR_GRT_ITERATIONS) -congestion_report_file $reports/8_grt_congestion_repair.rpt \
+    -verbose -allow_congestion
 
 # Report both corners on global-route parasitics
 estimate_parasitics -global_routing

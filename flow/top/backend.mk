@@ -15,6 +15,9 @@ export TBR_CTS_CLUSTER_DIAMETER = 40
 # route ran its 50 iterations with overflow left, then dropped the rule of one or two clock nets
 # at a time and began its iterations again, and did not end.
 export TBR_CTS_OPTIONS = -apply_ndr none
+# Leaf buffers farther than this many microns from their registers are moved to them before
+# legalization, since some of the gather's leaf buffers had been left at a staging SRAM's edge.
+export TBR_CLOCK_LEAF_REACH = 20
 # Hold margin at FF. On the tree before repair, the 434 decoder inputs fell short of a 10 ps margin
 # by 9.9 ps on average and the 1,232 endpoints inside the gather by 11.3 ps, so the margin itself
 # called for most of their buffers. Hold is repaired again on global-route and extracted parasitics.
