@@ -4,6 +4,9 @@ CI_OUT := build/ci
 CI_FUNCTION_STEPS := unit function-slice
 CI_TOP_STEPS := function-top
 CI_FLOW_STEPS := slice-place early-slice top-synth early-top floorplan-check
+# Each function lane takes half the cores but one: their mutant runs set CI's time, 33 minutes
+# at three cores each on eleven.
+CI_JOBS ?= $(shell echo $$(( ($$(nproc) - 1) / 2 )))
 
 .PHONY: test ci-lane-function ci-lane-top ci-lane-flow $(addprefix ci-,$(CI_FUNCTION_STEPS) $(CI_TOP_STEPS) $(CI_FLOW_STEPS))
 
@@ -37,10 +40,10 @@ ci-lane-flow:
 	@$(call ci_lane,$(CI_FLOW_STEPS),flow)
 
 ci-function-slice:
-	signoff run signoff/tbr_slice.toml --only lock,design,bench,mutants,coverage -j 3 --out $(CI_OUT)/slice_function
+	signoff run signoff/tbr_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/slice_function
 
 ci-function-top:
-	signoff run signoff/tbr_top.toml --only lock,design,bench,mutants,coverage -j 3 --out $(CI_OUT)/top_function
+	signoff run signoff/tbr_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top_function
 
 ci-slice-place:
 	$(MAKE) --no-print-directory slice-place

@@ -13,6 +13,11 @@ export TBR_CTS_CLUSTER_SIZE = 20
 export TBR_CTS_CLUSTER_DIAMETER = 40
 # Further options of the tree builder, for this level only
 export TBR_CTS_OPTIONS =
+# Leaf buffers farther than this many microns from their registers are moved to them before
+# legalization. On the stitched slice of 6cf349c the tree left u_store.g_record[3]'s leaf buffer
+# 62 um from its flops, and its clock pins read 96.8 ps of slew at SS; with the move, 56.8 ps is the
+# worst, and 5 clock pins pass 50 ps where 101 did.
+export TBR_CLOCK_LEAF_REACH = 20
 # Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone.
 export TBR_HOLD_MARGIN = 12
 # Hold buffers farther than this many microns from their pins are moved to them before legalization
