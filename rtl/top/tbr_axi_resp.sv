@@ -25,10 +25,26 @@ module tbr_axi_resp (
   logic [PW:0]           rptr;
   logic                  empty;
   logic                  response;
+  logic                  b_valid_q;
+  logic [1:0]            b_resp_q;
+
+  // Register the response channel at the port, since the response registers sit far from the
+  // AXI pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_resp_q <= axi_bresp;
+  end
 
   assign empty = (wptr == rptr);
   assign b_full = (wptr[PW-1:0] == rptr[PW-1:0]) && (wptr[PW] != rptr[PW]);
-  assign response = axi_bvalid && axi_bready && !empty;
+  assign response = b_valid_q && !empty;
 
   // Bursts in address order, one response each
   always_ff @(posedge clk) begin
@@ -72,7 +88,7 @@ module tbr_axi_resp (
   always_ff @(posedge clk) begin
     if (response) begin
       {comp_slice, comp_ctx, comp_last} <= burst[rptr[PW-1:0]];
-      comp_err <= (axi_bresp != 2'b00);
+      comp_err <= (b_resp_q != 2'b00);
     end
   end
 
