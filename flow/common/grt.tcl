@@ -29,12 +29,14 @@ repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPA
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
 tbr_pull_buffers hold* $::env(TBR_BUFFER_REACH)
-detailed_placement
 
-# Route the whole design again, within the same iterations. An incremental route of the changed
-# nets is not bounded by them: on the top, with overflow left, it ran 85 minutes on one core.
-global_route -congestion_iterations $::env(TBR_GRT_ITERATIONS) -congestion_report_file $reports/8_grt_congestion_repair.rpt \
-    -verbose -allow_congestion
+# Route the nets that legalization moves again, and keep the routes that repair was timed on.
+# A full route here undid the repair at the top: hold went from +5.0 ps to -56.7 ps and setup TNS
+# from -9.9 ns to -28.0 ns. The incremental route is not bounded by the congestion iterations, and
+# with overflow left it once ran 85 minutes on one core.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
 
 # Report both corners on global-route parasitics
 estimate_parasitics -global_routing
