@@ -189,6 +189,22 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             -90.9 ps, 9,193 delay cells); slack
                                                                                             before the stage's repair, stopped in
                                                                                             it at 06:01
+07:38  tbr_top    6d09b59  placement  -75.4     -0.315  -7.2       --        --     55,974  slew limit on every pin; axi_bvalid into
+                                                                                            u_axi_resp (2026-12-23-top-clock-leaves)
+08:01  tbr_top    6d09b59  tree       -82.7     -2.140  +3.9       --        --     --      106 leaf buffers moved, 8,279 delay
+                                                                                            cells
+08:05  tbr_slice  20129a5  final      +80.3     0       -21.9      0         833    31,211  rebuilt from the tree stage: 6cf349c to
+                                                                                            the digit, views identical
+08:48  tbr_top    6d09b59  glob. rt.  -163.5    -28.05  -56.7      5,873     --     --      after repair (-172.8 / +5.0 ps) and a
+                                                                                            full second route, taken back in bf13ba8
+09:38  tbr_slice  62c369b  final      +80.3     0       -21.9      0         798    31,045  leaf buffers moved; signoff +2.4 / +11.7
+                                                                                            ps, clock slew passes, port skew 69.3 ps
+                                                                                            (2026-12-23-slice-clock-leaves)
+10:13  tbr_top    6d09b59  det. rt.   -172.1    --      -47.1      5,873     15641  --      six passes, 45,113 after the first;
+                                                                                            slack extracted; the repair stage then
+                                                                                            stopped on RSZ-0074
+10:37  tbr_top    6d09b59  final      +20.2     0       -54.9      --        15641  --      fill, netlist and GDS on the detailed
+                                                                                            route, outside make (repair failed)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
