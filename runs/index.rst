@@ -205,6 +205,12 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             stopped on RSZ-0074
 10:37  tbr_top    6d09b59  final      +20.2     0       -54.9      --        15641  --      fill, netlist and GDS on the detailed
                                                                                             route, outside make (repair failed)
+10:47  tbr_top    bf13ba8  placement  +1.3      0       -7.1       --        --     --      scratch, gather channel 80 um; tree
+                                                                                            -48.3 / +4.5 ps, 4,318 overflow after
+                                                                                            ten iterations (2026-12-23-top-signoff)
+11:29  tbr_top    6d09b59  signoff    -146.8    -28.35  -47.1      --        16129  66,058  first whole run: FAIL, 18 groups pass;
+                                                                                            2,312 DRC faults, 57 LVS shorts, IR
+                                                                                            3.79% (2026-12-23-top-signoff)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -122,3 +122,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis, and the chains are stitched after global placement"
+
+# Outputs that the interface document holds constant
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "every burst starts on a 32-byte beat, so the low five address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts are at most 16 beats long (axi_awlen 0 to 15 in the interface document)"
+
+[[allow]]
+what = "constant_output"
+names = ["desc_data[32]", "desc_data[33]"]
+reason = "bits 33:32 of both descriptor types are reserved as zero in the interface document"

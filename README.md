@@ -9,77 +9,73 @@ layer 2. It is built in ASAP7 at 1.0 GHz as four identical hardened slices
 (`tbr_slice`, one per decoder) under a top (`tbr_top`) that holds the
 descriptor scheduler, the DMA gather and the register port.
 
-![tbr_top placed routability driven (commit 66c607f, density map): four slices in a row under the 70 um north strip](runs/tbr_top_place.png)
+![tbr_top routed (commit 6d09b59): four slices in a row under the 70 um north strip, the router's violations in the gather at the strip's centre](runs/tbr_top_route.png)
 
-The design is not signed off. Both levels are placed at full size on their
-designed floorplans, and the bench passes on the RTL with coverage and
-mutation checks in CI. The slice is routed to GDS and its views are written;
-in its last whole sign-off run (runs/2026-12-23-slice-signoff.rst, commit
-`6cf349c`) setup and hold, port buffers, structure, crossings, equivalence
-and the bench pass, while the router's violations, DRC faults and LVS shorts
-stay at the slot table's pin edge, the IR drop at the table is over the
-slice's share, and the clock slew at one leaf, the port skew and the data
-slew at eight pins miss their bars by small amounts. The top places at
-+0.8 ps on the routed slice's views. Its clock tree stage drives each
-slice's clock pin through a buffer chain of its own and delays the top's
-register tree at its root, so that the slices' pins come within 3.2 ps of
-the arrival wanted, and it repairs hold with delay cells (7,511), ending at
--107.3 ps setup, from shift paths that the functional SDC times at 1 GHz,
-and +4.7 ps hold (runs/2026-12-23-top-tree-hold.rst, commit `c151aed`).
-Global route of that tree stops after ten congestion iterations with
-12,892 overflow, all horizontal in the gather, where the tree's clock nets
-and delay cells crowd a placement that alone overflows by 376. Placed
-routability driven (`66c607f`), the flow's global route leaves 3,084. The top has no detailed route of its own flow, no GDS and no whole
-sign-off run. Every
-open sign-off item stands in [signoff/pending](signoff/pending) with its
-figure.
+The design is not signed off. Both levels are routed to GDS and have had a
+whole sign-off run. The slice (runs/2026-12-23-slice-clock-leaves.rst,
+commit `62c369b`) passes setup (+2.4 ps), hold (+11.7 ps), clock slew,
+electrical, port buffers, structure, crossings, equivalence and the bench,
+while the router's violations, DRC faults and LVS shorts stay at the slot
+table's pin edge, the IR drop at the table is over the slice's share, the
+port skew misses by 19 ps and the mutants by one. The top
+(runs/2026-12-23-top-signoff.rst, commit `6d09b59` on the slice views of
+`6cf349c`) reached GDS with 15,641 router violations after six passes: its
+global route left 5,873 overflow at the west staging SRAM's column, where
+every violation, DRC fault and LVS short of the top lies, and its repair
+stage stopped on a tool error (RSZ-0074), so the final stage ran on the
+detailed route. Its sign-off run reads -146.8 ps setup (scan inputs into
+slice 3) and -47.1 ps hold, 3.79% IR drop against 2.25%, and 166 ps of port
+skew. Every open sign-off item stands in [signoff/pending](signoff/pending)
+with its figure.
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit. Commits `3a96b0e`, `cdf5e2b`, `7ca0462`, `6d23acd`, `210f843` and
 `347dd46` changed the top's gather, AXI write and register block for its
-placed timing report and signoff's size check, each with its reason. The
+placed timing report and signoff's size check, and `62c369b` registers the
+AXI write response at the port for the placed top's worst path, each with
+its reason. The
 ports keep their protocol and the register map, and the bench passes at 490
 sustained beats per 1,000 cycles.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `6cf349c` to GDS and
+Slice figures come from the slice flow of commit `62c369b` to GDS and
 views and from signoff's whole run on them, and where a row names
-`1663679`, from that commit's runs (the last with `--record`).
-Top figures come from the top flow of commit `c151aed` on the routed
-slice's views: placement, the clock tree stage and global route, earlier
-the placement of `22ca637` (the 70 um strip) and scratch builds of
-`347dd46` with other heights of the north strip. All ran from 2026-12-21 to
-2026-12-23 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is with
-ideal clocks. Function figures come from signoff's bench, coverage and
-mutation checks of the top on commit `210f843` and of the slice in its whole
-runs on `1663679` and `6cf349c`, and from the bench's runs at seeds 1 to 8 on `347dd46`.
+`1663679`, from that commit's runs (the last with `--record`). Top figures
+come from the top flow of commit `6d09b59` on the routed views of the slice
+of `6cf349c` (identical to those of its rebuild at `20129a5`), through
+detailed routing, the final stage on the detailed route and signoff's whole
+run, and earlier from `66c607f` and `c151aed`. All ran from 2026-12-21 to
+2026-12-23 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is
+with ideal clocks. Function figures come from signoff's bench, coverage and
+mutation checks of the top on commit `6d09b59` and of the slice on
+`62c369b`, and from the bench's runs at seeds 1 to 3 on `62c369b`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +11.5 ps in signoff's whole run on the routed slice (6cf349c), +9.5 ps in the recorded run of 1663679; top: -9.8 ps placed routability driven (66c607f; +0.8 ps on c151aed), -90.9 ps after its tree stage (TNS -0.985 ns; -107.3 ps on c151aed, from scan inputs into slice 3, shift paths timed at the functional clock, then the odd staging SRAM's write data at -28.2 ps), -182.4 ps on global-route parasitics of c151aed before repair (runs/2026-12-23-top-tree-hold.rst) | slice met; top open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +9.6 ps in signoff's whole run on 6cf349c, both modes; top: +1.5 ps after the tree stage of 66c607f with 9,193 delay cells at a 5 ps margin (7,511 on c151aed, 11,566 BUFx2 at 10 ps before), and -71.5 ps on global-route parasitics of c151aed before repair added 741 more | slice met, top open |
-| reg_clk 250 MHz, asynchronous | crossings bounded and listed | slice: signoff's crossings, sdc, constrained and exceptions checks pass on the routed slice; top: sdc, constrained and exceptions pass on its clock tree database (`--early`) | slice met; top open: no whole run |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +2.4 ps in signoff's whole run on 62c369b (+11.5 ps on 6cf349c); top: -146.8 ps in signoff's whole run on 6d09b59 (546 endpoints), the worst scan_in[17] into slice 3, a scan input timed at the functional clock over about 400 um, then gather paths; flat timing across both levels -176.9 ps (runs/2026-12-23-top-signoff.rst) | slice met; top open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.7 ps in signoff's whole run on 62c369b, both modes; top -47.1 ps (241 endpoints, the gather's low_word registers) on 6d09b59, whose repair stage stopped on RSZ-0074 before its hold repair took effect | slice met, top open |
+| reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's crossings, sdc, constrained and exceptions checks pass on both routed levels (slice 62c369b, top 6d09b59) | met |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
-| Slice utilization | 46% routed | 43.5% on the routed slice of 6cf349c (`make layout-figures-slice`: 4,891 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
+| Slice utilization | 46% routed | 43.5% on the routed slice of 62c369b (`make layout-figures-slice`: 4,889 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 234.9 um (2.10 : 1) since 22ca637; 2.21 : 1 with a 58 um strip, which overflowed global route by 48,163 after ten congestion iterations against 189 at 70 um (runs/2026-12-21-top-strip-height.rst) | open: below 2.2 to give the north strip room to route |
-| Routing layers | slice M6, top M7, a third of M7 free | set in both flows; M7 stripes 8 um wide at 24 um pitch cover 33.5% of the die's width; the slice routes on M2 to M6 | open: the top is not routed |
-| SLVT share | <= 32% per level | slice 9.1% of routed cells (6cf349c), top 7.6% of placed cells (66c607f; 7.5% on c151aed) | met; top not routed |
-| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table, unchanged by its move and again on 6cf349c; top not run (feed points in signoff/tbr_top_feed.toml) | open |
+| Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width; one top clock net has M7 inside a stripe (`make layout-figures-top` on 6d09b59); the slice routes on M2 to M6 | open: one net in a stripe |
+| SLVT share | <= 32% per level | slice 9.1% of routed cells (62c369b), top 7.4% of routed cells (6d09b59) | met |
+| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table (62c369b, unchanged since 1663679); top VSS 3.79%, VDD 3.64% (6d09b59), 5.00% added | open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,521 synthesized (`tbr_top` alone, 347dd46), 44,880 without buffers and ties; 55,547 placed (22ca637) | measured size, above plan; signoff's size check passes (at most 45,000) |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 + 55,547) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains of 5,942, 5,942 and 5,943 flops and 1 reg_clk chain of 83 (stitched placement of 210f843); shift simulated through all 20 chains of that top with four routed slice netlists (`make scan-shift-top`, 40,398 flops, PASS), and through the routed slice of 6cf349c (4 chains, 5,622 flops, PASS) | slice met; top open: not routed |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through all 20 chains of the routed top of 6d09b59 with four routed slice netlists (`make scan-shift-top`, 40,194 flops, PASS), and through the routed slice of 62c369b (4 chains, 5,622 flops, PASS) | met |
 | No control output unknown after reset | four-state simulation | slice and top pass on 6d23acd | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11 and 6cf349c | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
-| Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e) | slice met; top not routed |
-| Routing, DRC, LVS | clean | slice: 833 router violations, 15 routing items with 137 M4 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (6cf349c; an M5 blockage there made it worse); top: global route of the tree stage of c151aed ends after ten congestion iterations at 12,892 overflow in the gather (376 for the placement alone), 3,084 placed routability driven (66c607f); not detail-routed by its flow | open |
+| Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e); top: signoff's gatesim passes 24 of 24 items on the final netlist of 6d09b59 | met |
+| Routing, DRC, LVS | clean | slice: 798 router violations, 15 routing items with 125 M4 shorts, 5 DRC rules broken, 14 LVS shorts, most at the slot table's pin edge (62c369b); top: 5,873 global-route overflow and 15,641 router violations after six passes, 2,312 DRC faults of 14 rules and 57 LVS shorts, all in the gather at the west staging SRAM's column (6d09b59) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
@@ -107,8 +103,10 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 unit benches, the top's checks, and the flow). On a fresh clone of commit
 `21212c2`, with an empty HOME, on eleven cores (the slice flow on eight of
 them) while another build used the other four, it passed its 8 steps in 33
-minutes, most of it signoff's mutation and coverage checks of each level.
-The project aims at 20.
+minutes, most of it signoff's mutation and coverage checks of each level at
+three cores each. Since `a7aec10` each of those two lanes takes half the
+cores less one; that change has not yet been timed on a fresh clone. The
+project aims at 20.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
