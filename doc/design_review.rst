@@ -179,8 +179,10 @@ First review
      - signoff's ``ir`` check on the routed slices of ``1663679`` and
        ``6cf349c``: 1.21% against the slice's 0.75% share (fails, at the
        slot table), and
-       ``make layout-figures-slice`` gives the same split figure. The top
-       has no IR run yet, since it is not routed.
+       ``make layout-figures-slice`` gives the same split figure. On the
+       routed top of ``6d09b59`` with the real feed pattern, signoff's ``ir``
+       check reads 3.79% against the top's 2.25% share (fails), 5.00% added
+       to the slice's (runs 2026-12-23-top-signoff).
    * - R12
      - The slot-table port saturates on short CBs. One-beat CBs at one a
        cycle need a table write and a read each cycle on a single-port SRAM,
