@@ -149,8 +149,9 @@ First review
        passes) on the stitched netlists of both levels: a pattern goes through
        every chain, 4 in the slice and 20 at the top with the four slice
        netlists (39,601 flops), and comes out after exactly the chain's
-       length. It passes on the routed slice of ``6cf349c`` as well (4
-       chains, 5,622 flops). The floorplan check confirms on the placed slice
+       length. It passes on the routed slice of ``62c369b`` as well (4
+       chains, 5,622 flops), and on the routed top of ``6d09b59`` with four
+       routed slice netlists (20 chains, 40,194 flops). The floorplan check confirms on the placed slice
        that every flop is a scan flop with its SE pin on ``scan_en``.
    * - R10
      - The utilization definition is not sign-off's figure. With the macros

@@ -65,5 +65,5 @@ next to look at. The project's own checks on this database: layout figures
 370.0 ps), IR split FAIL at 1.212%; scan shift PASS (4 chains, 5,622
 flops).
 
-The top run of the same day was placed on the views of ``6cf349c``, not
-on these.
+``runs/tbr_slice_route_leaves.png`` shows this routed slice. The top run
+of the same day was placed on the views of ``6cf349c``, not on these.

@@ -84,9 +84,11 @@ The project's own checks on this top:
   func SS setup -176.9 ps (551 endpoints), func FF hold -47.1 ps (239),
   shift SS setup +267.0 ps, shift FF hold -47.1 ps.
 
-Every violation of routing, DRC and LVS lies in the gather box that global
-route overflowed, so the next work is the box's demand, not the router's
-passes. A scratch build of the current RTL (``bf13ba8``) with the gather
+All but 10 of the 16,129 router violations and all DRC faults but the one
+in the grid lie in the gather box that global route overflowed; the LVS
+shorts were not located one by one, though the VDD to VSS short runs
+through nets that the router shorted there (``_00003_`` at 191.5, 177.5 um).
+So the next work is the box's demand, not the router's passes. A scratch build of the current RTL (``bf13ba8``) with the gather
 channel widened from 50 to 80 um placed at +1.3 ps and overflowed by 4,318
 after ten iterations (M6 1,869, M4 1,469, M2 949), against 5,712 with
 50 um on ``6d09b59``: less, not enough.

@@ -21,7 +21,8 @@ port skew misses by 19 ps and the mutants by one. The top
 (runs/2026-12-23-top-signoff.rst, commit `6d09b59` on the slice views of
 `6cf349c`) reached GDS with 15,641 router violations after six passes: its
 global route left 5,873 overflow at the west staging SRAM's column, where
-every violation, DRC fault and LVS short of the top lies, and its repair
+all but 10 of signoff's 16,129 router violations and all but one DRC fault
+lie, and its repair
 stage stopped on a tool error (RSZ-0074), so the final stage ran on the
 detailed route. Its sign-off run reads -146.8 ps setup (scan inputs into
 slice 3) and -47.1 ps hold, 3.79% IR drop against 2.25%, and 166 ps of port
