@@ -86,6 +86,11 @@ set_input_delay {*}$reg_outside -max 2000 [get_ports {scan_in[3]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$reg_outside -max 2000 [get_ports {scan_out[3]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[3]}]
+# Leave the scan inputs out of setup in this mode, and keep their hold check. They reach only the
+# chains' SI pins, which scan_en deselects here, but the slices' views carry no case analysis and
+# time their scan_in pins as data inputs: scan_in[17] to slice 3 missed setup by 147 ps over its
+# 400 um from the west edge. The bench toggles every scan input in each cycle of its runs.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Slice outputs
 set tied_rdata {}

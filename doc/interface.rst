@@ -79,7 +79,7 @@ Port               Dir  Bits  Function
                               scan alone
 ``scan_en``        in   1     scan shift enable; it also holds every clock
                               gate open
-``scan_in``        in   20    scan chain inputs
+``scan_in``        in   20    scan chain inputs, ignored while ``scan_en`` is 0
 ``scan_out``       out  20    scan chain outputs
 =================  ===  ====  =================================================
 

@@ -854,6 +854,18 @@ module tbr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan inputs
+
+  // toggle every scan input each cycle from a generator of its own, which leaves the traffic's
+  // random stream alone; with scan_en at 0 the checks below must still pass
+  logic [31:0] scan_noise = 32'h1f3a_9c45;
+
+  always @(posedge core_clk) begin
+    scan_noise <= {scan_noise[30:0], scan_noise[31] ^ scan_noise[21] ^ scan_noise[1] ^ scan_noise[0]};
+    scan_in <= scan_noise[19:0];
+  end
+
+  // --------------------------------------------------------------------------
   // Slot timing, reset checks and watchdog
 
   always @(posedge core_clk) begin
