@@ -427,11 +427,11 @@ SRAMs taken off it and hung one buffer stage ahead of their registers, so
 that the SRAM clock comes early enough to cover its 50 ps hold. At the top
 the slices are also taken off the tree. Each slice's clock pin gets a chain
 of BUFx12 buffers of its own from the port, one every 50 um, and must arrive
-the slice's own insertion (288 ps at SS, the mean arrival at the slice's
+the slice's own insertion (279 ps at SS, the mean arrival at the slice's
 port registers) ahead of the top's registers. A stage costs 31 to 43 ps at
 SS, so the outer slices' chains cannot arrive before about 260 ps. The top's
 register tree is therefore delayed at its root until its mean arrival less
-288 ps reaches the latest chain, and the inner chains are padded at their
+279 ps reaches the latest chain, and the inner chains are padded at their
 pins to the same arrival. On the placement of ``e706715`` this took four
 root buffers, with the registers at 591 ps and the slice pins at 306 to
 312 ps against 303 ps wanted (runs/2026-12-22-top-slice-clock-chains.rst).

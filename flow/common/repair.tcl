@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
 # Repair hold at FF, then setup at SS, and legalize the new cells
 global_route -start_incremental
 tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
+set setup_options {}
+if {[info exists ::env(TBR_SETUP_REPAIR_OPTIONS)]} {
+    set setup_options $::env(TBR_SETUP_REPAIR_OPTIONS)
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_options
 detailed_placement
 
 # Remove the wires of every net on a new, moved or resized cell, so that they are routed again

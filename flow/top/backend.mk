@@ -25,13 +25,17 @@ export TBR_HOLD_MARGIN = 5
 # Hold repair uses delay cells only. With BUFx2 alone, about 8 ps apiece at FF, the staging SRAMs'
 # write data, 50 ps of hold each, took four to five buffers a bit.
 export TBR_HOLD_BUFFERS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Setup repair on the routed top keeps to sizing, pin swaps and cloning. Its rebuffering builds each
+# new tree from the net's global route, and on the detailed route of 6d09b59 it stopped with
+# RSZ-0074 (route found to 1 of 2 pins) on a net in the congested gather.
+export TBR_SETUP_REPAIR_OPTIONS = -skip_buffering
 # Hold buffers farther than this many microns from their pins are moved to them before legalization
 export TBR_BUFFER_REACH = 20
-# The slices' own tree: their port registers sit 288 ps after the clock pin at SS on the routed
-# slice (sign-off's port skew check, mean arrival). Each pin gets its own buffer chain from the
+# The slices' own tree: their port registers sit 279 ps after the clock pin at SS on the routed
+# slice (sign-off's port skew check of 62c369b, mean arrival 278.8 ps). Each pin gets its own buffer chain from the
 # port, with a buffer at every step along the way, and its arrival is set that much ahead of the
 # top's registers.
-export TBR_SLICE_INSERTION = 288
+export TBR_SLICE_INSERTION = 279
 export TBR_SLICE_TRUNK_STEP = 50
 # Pads at a slice pin, from which each step takes the size that lands nearest the target
 export TBR_SLICE_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \

@@ -43,9 +43,10 @@ puts "south strip: $south_buffers decoder port buffers"
 # overflow after ten congestion iterations of global route; with it, 3,084.
 global_placement -timing_driven -routability_driven -density $::env(TBR_PLACE_DENSITY)
 
-# Repair slew, capacitance and fanout, then legalize. The scan enable is freed from its
-# case analysis first, since repair skips a constant net and it drives every SE pin.
-unset_case_analysis [get_ports scan_en]
+# Repair slew, capacitance and fanout, then legalize. The scan enable and test mode are freed
+# from their case analysis first, since repair skips a constant net. The scan enable drives every
+# SE pin, and test_mode runs 400 um to slice 3, where it reached 1.3 ns unbuffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 detailed_placement
