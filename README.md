@@ -12,12 +12,12 @@ descriptor scheduler, the DMA gather and the register port.
 ![tbr_top routed (commit 6d09b59): four slices in a row under the 70 um north strip, the router's violations in the gather at the strip's centre](runs/tbr_top_route.png)
 
 The design is not signed off. Both levels are routed to GDS and have had a
-whole sign-off run. The slice (runs/2026-12-23-slice-clock-leaves.rst,
-commit `62c369b`) passes setup (+2.4 ps), hold (+11.7 ps), clock slew,
-electrical, port buffers, structure, crossings, equivalence and the bench,
-while the router's violations, DRC faults and LVS shorts stay at the slot
-table's pin edge, the IR drop at the table is over the slice's share, the
-port skew misses by 19 ps and the mutants by one. The top
+whole sign-off run. The slice (runs/2026-12-23-slice-rebuild.rst, commit
+`a48087a`) passes setup (+5.1 ps), hold (+11.5 ps), the clock checks (port
+skew 48.0 ps, clock slew 49.4 ps), electrical, structure, crossings,
+equivalence, power and the bench, while the router's violations, DRC faults
+and LVS shorts stay at the slot table's pin edge, the IR drop at the table
+is over the slice's share and the mutants miss by one. The top
 (runs/2026-12-23-top-signoff.rst, commit `6d09b59` on the slice views of
 `6cf349c`) reached GDS with 15,641 router violations after six passes: its
 global route left 5,873 overflow at the west staging SRAM's column, where
@@ -27,7 +27,11 @@ stage stopped on a tool error (RSZ-0074), so the final stage ran on the
 detailed route. Its sign-off run reads -146.8 ps setup (scan inputs into
 slice 3) and -47.1 ps hold, 3.79% IR drop against 2.25%, and 166 ps of port
 skew. Every open sign-off item stands in [signoff/pending](signoff/pending)
-with its figure.
+with its figure. The top has since been rebuilt at `a48087a` to global
+route (scan inputs out of func setup, test_mode buffered, a repair stage
+that no longer rebuffers), and the tree stage's hold cells, which cause its
+congestion, were cut from 8,852 to 3,886 in a trial that clocks the SRAMs
+by their arrival (runs/2026-12-23-top-sram-clock-lead.rst).
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -41,8 +45,9 @@ sustained beats per 1,000 cycles.
 
 ## Targets and measured results
 
-Slice figures come from the slice flow of commit `62c369b` to GDS and
-views and from signoff's whole run on them, and where a row names
+Slice figures come from the slice flow of commit `a48087a` to GDS and
+views and from signoff's whole run on them (where a row names `62c369b`,
+from that commit's), and where a row names
 `1663679`, from that commit's runs (the last with `--record`). Top figures
 come from the top flow of commit `6d09b59` on the routed views of the slice
 of `6cf349c` (identical to those of its rebuild at `20129a5`), through
@@ -51,32 +56,32 @@ run, and earlier from `66c607f` and `c151aed`. All ran from 2026-12-21 to
 2026-12-23 ([runs/index.rst](runs/index.rst)). Slack before the clock tree is
 with ideal clocks. Function figures come from signoff's bench, coverage and
 mutation checks of the top on commit `6d09b59` and of the slice on
-`62c369b`, and from the bench's runs at seeds 1 to 3 on `62c369b`.
+`a48087a`, and from the bench's runs at seeds 1 to 3 on `62c369b`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +2.4 ps in signoff's whole run on 62c369b (+11.5 ps on 6cf349c); top: -146.8 ps in signoff's whole run on 6d09b59 (546 endpoints), the worst scan_in[17] into slice 3, a scan input timed at the functional clock over about 400 um, then gather paths; flat timing across both levels -176.9 ps (runs/2026-12-23-top-signoff.rst) | slice met; top open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.7 ps in signoff's whole run on 62c369b, both modes; top -47.1 ps (241 endpoints, the gather's low_word registers) on 6d09b59, whose repair stage stopped on RSZ-0074 before its hold repair took effect | slice met, top open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +5.1 ps in signoff's whole run on a48087a (+2.4 ps on 62c369b); top: -146.8 ps in signoff's whole run on 6d09b59 (546 endpoints), the worst scan_in[17] into slice 3, a scan input timed at the functional clock over about 400 um, then gather paths; flat timing across both levels -176.9 ps (runs/2026-12-23-top-signoff.rst) | slice met; top open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.5 ps in signoff's whole run on a48087a, both modes; top -47.1 ps (241 endpoints, the gather's low_word registers) on 6d09b59, whose repair stage stopped on RSZ-0074 before its hold repair took effect | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's crossings, sdc, constrained and exceptions checks pass on both routed levels (slice 62c369b, top 6d09b59) | met |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
-| Slice utilization | 46% routed | 43.5% on the routed slice of 62c369b (`make layout-figures-slice`: 4,889 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
+| Slice utilization | 46% routed | 43.5% on the routed slice of a48087a (`make layout-figures-slice`: 4,882 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 234.9 um (2.10 : 1) since 22ca637; 2.21 : 1 with a 58 um strip, which overflowed global route by 48,163 after ten congestion iterations against 189 at 70 um (runs/2026-12-21-top-strip-height.rst) | open: below 2.2 to give the north strip room to route |
 | Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width; one top clock net has M7 inside a stripe (`make layout-figures-top` on 6d09b59); the slice routes on M2 to M6 | open: one net in a stripe |
-| SLVT share | <= 32% per level | slice 9.1% of routed cells (62c369b), top 7.4% of routed cells (6d09b59) | met |
-| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table (62c369b, unchanged since 1663679); top VSS 3.79%, VDD 3.64% (6d09b59), 5.00% added | open |
+| SLVT share | <= 32% per level | slice 9.1% of routed cells (a48087a), top 7.4% of routed cells (6d09b59) | met |
+| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table (a48087a, unchanged since 1663679); top VSS 3.79%, VDD 3.64% (6d09b59), 5.00% added | open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,521 synthesized (`tbr_top` alone, 347dd46), 44,880 without buffers and ties; 55,547 placed (22ca637) | measured size, above plan; signoff's size check passes (at most 45,000) |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 + 55,547) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through all 20 chains of the routed top of 6d09b59 with four routed slice netlists (`make scan-shift-top`, 40,194 flops, PASS), and through the routed slice of 62c369b (4 chains, 5,622 flops, PASS) | met |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through all 20 chains of the routed top of 6d09b59 with four routed slice netlists (`make scan-shift-top`, 40,194 flops, PASS), and through the routed slice of a48087a (4 chains, 5,622 flops, PASS) | met |
 | No control output unknown after reset | four-state simulation | slice and top pass on 6d23acd | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
-| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11 and 6cf349c | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
+| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11, 6cf349c and a48087a | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e); top: signoff's gatesim passes 24 of 24 items on the final netlist of 6d09b59 | met |
-| Routing, DRC, LVS | clean | slice: 798 router violations, 15 routing items with 125 M4 shorts, 5 DRC rules broken, 14 LVS shorts, most at the slot table's pin edge (62c369b); top: 5,873 global-route overflow and 15,641 router violations after six passes, 2,312 DRC faults of 14 rules and 57 LVS shorts, all in the gather at the west staging SRAM's column (6d09b59) | open |
+| Routing, DRC, LVS | clean | slice: 744 router violations, 16 routing items with 115 M4 and 81 M5 shorts, 4 DRC rules broken, 11 LVS shorts, most at the slot table's pin edge (a48087a); top: 5,873 global-route overflow and 15,641 router violations after six passes, 2,312 DRC faults of 14 rules and 57 LVS shorts, all in the gather at the west staging SRAM's column (6d09b59) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
@@ -106,8 +111,8 @@ unit benches, the top's checks, and the flow). On a fresh clone of commit
 them) while another build used the other four, it passed its 8 steps in 33
 minutes, most of it signoff's mutation and coverage checks of each level at
 three cores each. Since `a7aec10` each of those two lanes takes half the
-cores less one; that change has not yet been timed on a fresh clone. The
-project aims at 20.
+cores less one, and CI passed on the landing of `21db7bf` in 1,067 s (about
+18 minutes). The project aims at 20.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
