@@ -211,6 +211,23 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 11:29  tbr_top    6d09b59  signoff    -146.8    -28.35  -47.1      --        16129  66,058  first whole run: FAIL, 18 groups pass;
                                                                                             2,312 DRC faults, 57 LVS shorts, IR
                                                                                             3.79% (2026-12-23-top-signoff)
+13:26  tbr_top    21db7bf  placement  -381.9    -151.4  -7.3       --        --     --      trials: gather held between the staging
+                                                                                            SRAMs for global placement, channel 50
+                                                                                            and 120 um; not kept
+                                                                                            (2026-12-23-top-gather-trials)
+13:44  tbr_slice  a48087a  final      +80.3     0       -21.9      0         744    --      global route to views again
+                                                                                            (2026-12-23-slice-rebuild)
+15:26  tbr_top    a48087a  placement  -12.2     -0.278  -6.8       --        --     57,274  scan inputs out of func setup, test_mode
+                                                                                            repaired; 26.4%
+15:44  tbr_slice  a48087a  signoff    +5.1      0       +11.5      --        742    30,957  21 groups pass, clocks now pass
+                                                                                            (2026-12-23-slice-rebuild)
+16:43  tbr_top    a48087a  tree       -15.0     -0.237  +4.4       --        --     --      8,852 hold cells; SRAM clock pins as late
+                                                                                            as the registers
+16:57  tbr_top    a48087a  tree       -34.9     -4.825  -4.2       --        --     --      trial: SRAM clocks by arrival, 3,886 hold
+                                                                                            cells (2026-12-23-top-sram-clock-lead)
+17:35  tbr_top    a48087a  glob. rt.  --        --      --         3,805     --     --      first route of the stage; its repair and
+                                                                                            incremental route not finished at landing
+17:46  tbr_top    a48087a  glob. rt.  --        --      --         3,836     --     --      trial above: overflow unchanged
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

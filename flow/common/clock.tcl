@@ -101,6 +101,82 @@ proc tbr_attach_sram_clocks {detached} {
     }
 }
 
+# Hang each SRAM clock pin again on the register-tree net, within reach of the pin, that brings
+# the pin nearest lead ahead of the tree's leaf buffers at SS. At the top the nearest net ahead of
+# the leaves lay 18 to 86 um from the SRAMs, and its wire clocked the odd staging SRAM 49 ps after
+# its registers, so hold repair put about five delay cells on each bit of its write data.
+proc tbr_lead_sram_clocks {detached lead reach} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set limit [ord::microns_to_dbu $reach]
+    foreach item $detached {
+        lassign $item inst root
+        set tree [tbr_tree_nets $root]
+
+        # Average the leaf buffers' output arrivals
+        set sum 0.0
+        set count 0
+        set arrivals [dict create]
+        foreach entry $tree {
+            set net [lindex $entry 0]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            set arrival [get_property $pin arrival_max_rise]
+            dict set arrivals [$net getName] [list $net $arrival [$driver getInst]]
+            if {[tbr_drives_registers $net]} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        set target [expr {$sum / $count - $lead}]
+
+        # Try the nets within reach that arrive ahead of the target, nearest first, and keep the
+        # one that brings the SRAM's pin nearest the target
+        set clock_pin [$inst findITerm clk]
+        set sta_pin [get_pins "[$inst getName]/clk"]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        set trials {}
+        dict for {name entry} $arrivals {
+            lassign $entry net arrival driver_inst
+            lassign [$driver_inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance <= $limit && $arrival <= $target && $arrival >= $target - 150} {
+                lappend trials [list $distance $net]
+            }
+        }
+        set best [$clock_pin getNet]
+        estimate_parasitics -placement
+        set best_miss [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
+        set first [get_property $sta_pin arrival_max_rise]
+        set tried [lrange [lsort -integer -index 0 $trials] 0 11]
+        foreach trial $tried {
+            set net [lindex $trial 1]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            set miss [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
+            if {$miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        estimate_parasitics -placement
+        puts [format "%s clk on %s at %.1f ps at SS (%.1f ps before), %.1f ps wanted, %d of %d nets tried" \
+            [$inst getName] [$best getName] [get_property $sta_pin arrival_max_rise] $first $target \
+            [llength $tried] [llength $trials]]
+    }
+}
+
 # Move each tree buffer that drives registers to the mean of its loads when it lies farther than
 # reach from that mean. The builder's branch points can fall on an SRAM: at the top, legalization
 # then left a gather leaf buffer 70 to 95 um from its flops, and that leaf, routed on M2 and M3,

@@ -15,6 +15,11 @@ export TBR_CTS_CLUSTER_DIAMETER = 40
 # route ran its 50 iterations with overflow left, then dropped the rule of one or two clock nets
 # at a time and began its iterations again, and did not end.
 export TBR_CTS_OPTIONS = -apply_ndr none
+# Each SRAM's clock pin is moved, within this reach in microns, to the tree net that clocks it
+# nearest this lead in picoseconds ahead of the leaf buffers at SS. On the tree of a48087a this cut
+# hold repair's delay cells from 8,852 to 3,886.
+export TBR_SRAM_CLOCK_LEAD = 80
+export TBR_SRAM_CLOCK_REACH = 100
 # Leaf buffers farther than this many microns from their registers are moved to them before
 # legalization, since some of the gather's leaf buffers had been left at a staging SRAM's edge.
 export TBR_CLOCK_LEAF_REACH = 20

@@ -29,9 +29,12 @@ slice 3) and -47.1 ps hold, 3.79% IR drop against 2.25%, and 166 ps of port
 skew. Every open sign-off item stands in [signoff/pending](signoff/pending)
 with its figure. The top has since been rebuilt at `a48087a` to global
 route (scan inputs out of func setup, test_mode buffered, a repair stage
-that no longer rebuffers), and the tree stage's hold cells, which cause its
-congestion, were cut from 8,852 to 3,886 in a trial that clocks the SRAMs
-by their arrival (runs/2026-12-23-top-sram-clock-lead.rst).
+that no longer rebuffers), whose first route overflowed by 3,805 in the
+gather. A trial that clocks the SRAMs by their arrival cut the tree stage's
+hold cells from 8,852 to 3,886 but left that overflow at 3,836, and the
+placed top routes with 81, so the congestion comes from the scan chains or
+clock nets that the later stages add, not yet measured
+(runs/2026-12-23-top-sram-clock-lead.rst).
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
