@@ -119,13 +119,8 @@ proc tbr_lead_sram_clocks {detached lead reach} {
         set arrivals [dict create]
         foreach entry $tree {
             set net [lindex $entry 0]
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq ""} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
                 continue
             }
             set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
@@ -153,9 +148,8 @@ proc tbr_lead_sram_clocks {detached lead reach} {
             }
         }
         set best [$clock_pin getNet]
-        estimate_parasitics -placement
-        set best_miss [expr {abs([get_property $sta_pin arrival_max_rise] - $target)}]
         set first [get_property $sta_pin arrival_max_rise]
+        set best_miss [expr {abs($first - $target)}]
         set tried [lrange [lsort -integer -index 0 $trials] 0 11]
         foreach trial $tried {
             set net [lindex $trial 1]
