@@ -76,3 +76,7 @@ The project's own checks on this slice: ``make layout-figures-slice``
 fails on the IR split only (1.211% against 0.75%), with utilization 43.5%,
 SLVT 9.1% and register skew 82.9 ps; ``make scan-shift-slice`` passes,
 4 chains of 5,622 flops in 1,662 shift cycles.
+
+.. image:: tbr_slice_route_rebuild.png
+   :alt: the routed slice of a48087a: four banks in two mirrored pairs, the
+         slot table, packer and CRC band to the south, the readout band north
