@@ -47,7 +47,7 @@ export TBR_NORTH_STRIP = 70.0
 export TBR_MACRO_HALO = 1.0
 # The gather channel holds the staging write select, the W buffer of six 256-bit beats and the W
 # register. At 30 um they spilled round the SRAMs, and global route overflowed over the west SRAM.
-export TBR_GATHER_CHANNEL = 50.0
+export TBR_GATHER_CHANNEL = 90.0
 export TBR_SCHEDULER_CHANNEL = 20.0
 export TBR_M7_BLOCK_WIDTH = 8.0
 export TBR_M7_BLOCK_PITCH = 24.0
