@@ -82,12 +82,12 @@ mutation checks of the top on commit `6d09b59` and of the slice on
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's crossings, sdc, constrained and exceptions checks pass on both routed levels (slice 62c369b, top 6d09b59) | met |
 | Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
-| Slice utilization | 46% routed | 43.5% on the routed slice of a48087a (`make layout-figures-slice`: 4,882 of 11,236 um2) | open: 2.5 points under the plan, within the project check's band of 40 to 52% |
+| Slice utilization | 46% routed | 43.6% on the routed slice of 10d6ed6 (`make layout-figures-slice`: 4,903 of 11,236 um2; 43.5% on a48087a) | open: 2.4 points under the plan, within the project check's band of 40 to 52% |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
 | Die shape | about 2.2 : 1 | 493.5 x 234.9 um (2.10 : 1) since 22ca637; 2.21 : 1 with a 58 um strip, which overflowed global route by 48,163 after ten congestion iterations against 189 at 70 um (runs/2026-12-21-top-strip-height.rst) | open: below 2.2 to give the north strip room to route |
 | Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width; one top clock net has M7 inside a stripe (`make layout-figures-top` on 6d09b59); the slice routes on M2 to M6 | open: one net in a stripe |
-| SLVT share | <= 32% per level | slice 9.1% of routed cells (a48087a), top 7.4% of routed cells (6d09b59) | met |
-| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table (a48087a, unchanged since 1663679); top VSS 3.79%, VDD 3.64% (6d09b59), 5.00% added | open |
+| SLVT share | <= 32% per level | slice 11.3% of routed cells (10d6ed6; 9.1% on a48087a), top 7.4% of routed cells (6d09b59) | met |
+| Static IR drop | 0.75% slice, 2.25% top | slice VSS 1.21%, VDD 0.95% at the slot table (10d6ed6, unchanged since 1663679); top VSS 3.79%, VDD 3.64% (6d09b59), 5.00% added | open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,521 synthesized (`tbr_top` alone, 347dd46), 44,880 without buffers and ties; 55,547 placed (22ca637) | measured size, above plan; signoff's size check passes (at most 45,000) |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 + 55,547) and 24 SRAMs | measured size, above plan |
