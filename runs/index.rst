@@ -257,6 +257,20 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             -81.5 ps, 10,595 hold cells
 05:32  tbr_top    4762a1d  glob. rt.  --        --      --         9,854     --     --      first route, all but 32 in the gather
                                                                                             box (2026-12-24-rebuild)
+07:13  tbr_top    2f1582a  stitch     --        --      --         320       --     --      global route of the stitched database,
+                                                                                            no tree, no repair
+                                                                                            (2026-12-24-top-gather-channel)
+07:14  tbr_top    4762a1d  stitch     --        --      --         6,421     --     --      same route: W buffer and W register
+                                                                                            west of the west staging SRAM
+07:34  tbr_top    4762a1d  placement  -59.5     -4.985  -5.4       12,802    --     --      trial: W side in a region for global
+                                                                                            placement; overflow of the stitched
+                                                                                            database; not kept
+07:57  tbr_top    26d48dc  placement  +4.3      0       -5.1       36        --     57,544  90 um gather channel; overflow of the
+                                                                                            stitched database
+08:00  tbr_top    4762a1d  glob. rt.  +0.2      0       -141.3     9,854     --     --      stopped by hand in hold repair (4,121
+                                                                                            endpoints); hold before repair
+08:22  tbr_top    26d48dc  tree       -93.2     -0.114  -44.3      --        --     --      10,528 hold cells; worst u_verdict_fifo
+                                                                                            to scan_out[2]
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -1,0 +1,73 @@
+Top: a 90 um gather channel
+===========================
+
+Placed on the slice views of ``10d6ed6``, the top of ``4762a1d`` overflowed
+by 9,854 in the first global route of its global-route stage, against 1,265
+for the same scripts on the views of ``2f1582a``, and all but 32 of the
+9,854 lay in the box around the west staging SRAM (2026-12-24-rebuild). The
+two builds differ only in the slice's views, so the cause was looked for in
+the placements.
+
+Global route of the stitched database
+-------------------------------------
+
+Each stitched database (stage ``6_stitch``, before the clock tree) was
+routed globally with the stage's layer adjustments, macro extension and ten
+congestion iterations, on one thread and without repair. This route ranks
+the two builds as the stage's first route did, so it was used to judge each
+change to the floorplan in about five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Channel
+     - Overflow (horizontal)
+     - W register, mean x
+     - W buffer, mean x
+   * - ``2f1582a``, slice views of ``2f1582a``
+     - 50 um (x = 221.8 to 271.7 um)
+     - 320 (307)
+     - 225.8 um
+     - 210.5 um
+   * - ``4762a1d``, slice views of ``10d6ed6``
+     - 50 um
+     - 6,421 (6,394)
+     - 195.0 um
+     - 182.9 um
+   * - same, W buffer and W register in a region for global placement
+     - 50 um
+     - 12,802 (12,373)
+     - --
+     - --
+   * - ``26d48dc``, slice views of ``10d6ed6``
+     - 90 um (x = 201.7 to 291.8 um)
+     - 36 (29)
+     - 240.7 um
+     - 234.9 um
+
+On ``4762a1d`` the W register (``u_gather.axi_wdata``) and the W buffer
+(``u_gather.g_half``, 1,752 flops) were placed with their mean 27 and 39 um
+west of the channel's west edge, and a tenth of them west of x = 130 um,
+beyond the west SRAM, whose pins face east into the channel. The staging
+read data and the W data then crossed that SRAM on M6 alone. The congestion report
+names ``u_staging_odd.rdata`` (5,180 gcells), ``u_staging_even.rdata``
+(5,072), ``in_data`` (4,868), ``ram_wdata`` (4,084) and ``axi_wdata``
+(2,777) among the nets of the overflowing gcells, against 431, 492, 1,086,
+274 and 33 on ``2f1582a``.
+
+The region trial repeated the second placement trial of
+2026-12-23-top-gather-trials, with the region removed before legalization.
+The W side then filled the channel, and the write select of both SRAMs
+moved west: the drivers of the odd SRAM's write data spread from x = 157 to
+318 um, and the route overflowed by 12,802. It was not kept.
+
+With the channel at 90 um, the W buffer and the W register stay between the
+SRAMs' pin edges, and the drivers of the odd SRAM's write data lie at x =
+259 to 290 um. Those of the even SRAM's write data still lie west of it (x =
+133 to 167 um), and their wires reach its pins over the SRAM, which the route
+carries without overflow. Placement ends at +4.3 ps setup and -5.1 ps hold
+with ideal clocks (-81.5 ps setup at 50 um), 26.3% utilization.
+
+The placement stage ran at four threads (the flow's default) and the stages
+after it at eight, on cores 0 to 7.

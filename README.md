@@ -131,6 +131,7 @@ three cores each. Since `a7aec10` each of those two lanes takes half the
 cores less one, and CI passed on the landing of `21db7bf` in 1,067 s (about
 18 minutes). On a fresh clone of `9e9ca33` with an empty HOME, on eight
 cores while a top build used four others, it passed in 1,423 s (about 24
+minutes), and CI passed on the landing of `917813f` in 1,263 s (about 21
 minutes). The project aims at 20.
 
 Make `build/` a link to a folder outside the checkout if you want results to
