@@ -32,6 +32,12 @@ set setup_options {}
 if {[info exists ::env(TBR_SETUP_REPAIR_OPTIONS)]} {
     set setup_options $::env(TBR_SETUP_REPAIR_OPTIONS)
 }
+# Skip buffer removal and cloning wherever rebuffering is skipped. Each builds the changed net's
+# tree from its global route as well, and on the top of 26d48dc buffer removal or cloning stopped
+# the stage with RSZ-0074 (route found to 1 of 4 pins) in its first pass.
+if {"-skip_buffering" in $setup_options} {
+    lappend setup_options -skip_buffer_removal -skip_gate_cloning
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_options
 detailed_placement
 
