@@ -71,3 +71,78 @@ with ideal clocks (-81.5 ps setup at 50 um), 26.3% utilization.
 
 The placement stage ran at four threads (the flow's default) and the stages
 after it at eight, on cores 0 to 7.
+
+Tree, global route and detailed route of 26d48dc
+------------------------------------------------
+
+The top of ``26d48dc`` then ran under make (``make top-final``, eight
+threads on cores 0 to 7) on the slice views of ``10d6ed6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - tree (08:22)
+     - -93.2, ``u_verdict_fifo.order[28]`` to ``scan_out[2]``
+     - -44.3
+     - 10,528 hold cells
+   * - global route, first route
+     - --
+     - --
+     - 57 overflow (9,854 on ``4762a1d``), 943,012 um
+   * - global route, after repair (09:22)
+     - -53.6 (TNS -0.289 ns), queue SRAM write data
+     - -20.9 (TNS -3.651 ns)
+     - setup repair -138.0 to -54.0 ps; hold repair of 3,568 endpoints
+       with 476 cells to +5.0 ps before the incremental route
+   * - detailed route, six passes (10:17)
+     - -135.8 extracted
+     - -42.5 extracted
+     - 32,071 violations after the first pass, 824 after the sixth;
+       805,066 um; no antenna violation
+
+The global-route stage took an hour, against 3 h 15 min on ``2f1582a``.
+The 824 router violations lie at x = 150 to 225 um and y = 150 to 200 um,
+below the west staging SRAM (400 of them at x = 175 to 200 um, y = 150 to
+175 um), where the drivers of the even SRAM's write data stand (x = 133 to
+167 um): 293 end-of-line keep-out, 242 shorts and 114 spacing faults, on M2
+(346), M4 (209) and M3 (204).
+
+Repair stage
+------------
+
+The repair stage did not finish, so the top has no GDS from make:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9493/Y' and net 'net9492' at grid (355395, 184965): found route to 1 pins, expected 4
+   [ERROR DRT-1231] Pin u_gather.g_half\[1\].g_entry\[1\].data\[77\]$_DFF_P_/SE does not have access point
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Outcome
+   * - ``26d48dc``
+     - ``RSZ-0074`` in the first setup pass (buffer removal or cloning)
+   * - ``03287a5``: buffer removal and cloning skipped with rebuffering
+     - hold +3.5 ps with 5 cells (1,037 endpoints), setup -135.8 to -116.9 ps
+       with 157 cells resized (133 VT swaps) and 17 pin swaps; 3,236 nets
+       routed again; ``DRT-1231`` in the first pass
+   * - working-tree trial, also ``-match_cell_footprint``
+     - the same ``DRT-1231``; not kept
+   * - working-tree trial, routes kept on VT-only swaps, nets on swapped
+       pins routed again
+     - 4,590 nets routed again, the same ``DRT-1231``; not kept
+
+A probe of the repair up to legalization showed that the flop
+``u_gather.g_half[1].g_entry[1].data[77]`` does not move (211.248, 180.360
+um, MX), so the pin's access is lost by a change around it, not by its own
+move. The cause was not found before the session's end. A probe that pads
+the new cells by one site for legalization was started and not read.
+
+Not run on this top: the final stage, GDS, signoff's whole run, flat timing,
+the scan shift through the routed top and the layout figures.

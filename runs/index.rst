@@ -271,6 +271,17 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             endpoints); hold before repair
 08:22  tbr_top    26d48dc  tree       -93.2     -0.114  -44.3      --        --     --      10,528 hold cells; worst u_verdict_fifo
                                                                                             to scan_out[2]
+09:22  tbr_top    26d48dc  glob. rt.  -53.6     -0.289  -20.9      57        --     --      first route 57; 476 hold cells; one hour
+                                                                                            (2026-12-24-top-gather-channel)
+10:17  tbr_top    26d48dc  det. rt.   -135.8    --      -42.5      --        824    --      six passes; extracted slack; faults below
+                                                                                            the west staging SRAM
+10:20  tbr_top    26d48dc  repair     --        --      --         --        --     --      stopped on RSZ-0074
+10:35  tbr_top    03287a5  repair     -116.9    --      +3.5       --        --     --      stopped on DRT-1231 (flop SE pin); slack
+                                                                                            before the route
+10:52  tbr_top    03287a5  repair     --        --      --         --        --     --      working-tree trial, -match_cell_footprint:
+                                                                                            same DRT-1231; not kept
+11:11  tbr_top    03287a5  repair     --        --      --         --        --     --      working-tree trial, 4,590 nets rerouted:
+                                                                                            same DRT-1231; not kept
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -43,8 +43,12 @@ with the same figures up to the top's first global route, and the top's
 global-route stage then stopped on a congestion error in its incremental
 route after three hours, which `4762a1d` mends. Run again with it on the
 slice views of `10d6ed6`, the top's first global route overflowed by 9,854
-in the gather, so its congestion there is not yet under control
-(runs/2026-12-24-rebuild.rst). Since `10d6ed6` the slice's
+in the gather, (runs/2026-12-24-rebuild.rst). Since `26d48dc` the gather channel between
+the staging SRAMs is 90 um wide, not 50: the first global route of the
+top's global-route stage overflows by 57, the stage takes an hour, and
+detailed routing ends with 824 violations after six passes, but the repair
+stage stops with no pin access for one flop (DRT-1231), so this top has no
+GDS yet (runs/2026-12-24-top-gather-channel.rst). Since `10d6ed6` the slice's
 synthesis maps register arrays word by word and keeps every flop, so that
 signoff's RTL comparison pairs each register with its own. The slice
 laid out from that netlist passes the comparison, with the same open items
