@@ -43,7 +43,7 @@ with the same figures up to the top's first global route, and the top's
 global-route stage then stopped on a congestion error in its incremental
 route after three hours, which `4762a1d` mends. Run again with it on the
 slice views of `10d6ed6`, the top's first global route overflowed by 9,854
-in the gather, (runs/2026-12-24-rebuild.rst). Since `26d48dc` the gather channel between
+in the gather (runs/2026-12-24-rebuild.rst). Since `26d48dc` the gather channel between
 the staging SRAMs is 90 um wide, not 50: the first global route of the
 top's global-route stage overflows by 57, the stage takes an hour, and
 detailed routing ends with 824 violations after six passes, but the repair
