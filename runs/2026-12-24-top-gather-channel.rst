@@ -141,8 +141,11 @@ The repair stage did not finish, so the top has no GDS from make:
 A probe of the repair up to legalization showed that the flop
 ``u_gather.g_half[1].g_entry[1].data[77]`` does not move (211.248, 180.360
 um, MX), so the pin's access is lost by a change around it, not by its own
-move. The cause was not found before the session's end. A probe that pads
-the new cells by one site for legalization was started and not read.
+move. Within a micron of it, legalization places two of the stage's five new
+delay cells (``hold20499`` and ``hold27196``, row y = 180.90 um, two rows
+above the flop) and moves no other cell. A probe that padded the new cells by
+one site on each side for legalization stopped on the same ``DRT-1231``.
+The cause was not found before the session's end.
 
 Not run on this top: the final stage, GDS, signoff's whole run, flat timing,
 the scan shift through the routed top and the layout figures.
