@@ -72,6 +72,11 @@ with ideal clocks (-81.5 ps setup at 50 um), 26.3% utilization.
 The placement stage ran at four threads (the flow's default) and the stages
 after it at eight, on cores 0 to 7.
 
+.. image:: tbr_top_place_channel.png
+   :alt: tbr_top placed with the 90 um gather channel, cell density as a heat map
+
+The placement of ``26d48dc`` (the placement stage's own picture).
+
 Tree, global route and detailed route of 26d48dc
 ------------------------------------------------
 

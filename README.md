@@ -102,7 +102,7 @@ mutation checks of the top on commit `6d09b59` and of the slice on
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control (210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 in signoff's whole runs on 1663679, ac85c11, 6cf349c and a48087a | open: the five survivors change no port output under the interface document (runs/2026-12-20-mutants.rst) |
 | Bench on netlists | every run passes | slice: every run passes on the synthesized and the final netlist at signoff's three random starts and all ones (1663679, and again on 6cf349c), after the bench's reg_clk reset check was moved to the third edge (3a96b0e); top: signoff's gatesim passes 24 of 24 items on the final netlist of 6d09b59 | met |
-| Routing, DRC, LVS | clean | slice: 823 router violations, 15 routing items with 127 M4 and 71 M5 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (10d6ed6; 744 violations and 11 shorts on a48087a); top: 5,873 global-route overflow and 15,641 router violations after six passes, 2,312 DRC faults of 14 rules and 57 LVS shorts, all in the gather at the west staging SRAM's column (6d09b59); first global route of the tree stage of 790e219 1,265 overflow (3,805 on a48087a) | open |
+| Routing, DRC, LVS | clean | slice: 823 router violations, 15 routing items with 127 M4 and 71 M5 shorts, 5 DRC rules broken, 12 LVS shorts, most at the slot table's pin edge (10d6ed6; 744 violations and 11 shorts on a48087a); top: 5,873 global-route overflow and 15,641 router violations after six passes, 2,312 DRC faults of 14 rules and 57 LVS shorts, all in the gather at the west staging SRAM's column (6d09b59); first global route of the tree stage of 790e219 1,265 overflow (3,805 on a48087a); top of 26d48dc (90 um gather channel): first global route 57 overflow, 824 router violations after six passes, no GDS since its repair stage stops on DRT-1231 (runs/2026-12-24-top-gather-channel.rst) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
