@@ -134,7 +134,7 @@ The repair stage did not finish, so the top has no GDS from make:
    * - ``26d48dc``
      - ``RSZ-0074`` in the first setup pass (buffer removal or cloning)
    * - ``03287a5``: buffer removal and cloning skipped with rebuffering
-     - hold +3.5 ps with 5 cells (1,037 endpoints), setup -135.8 to -116.9 ps
+     - hold +3.5 ps with 885 cells (1,037 endpoints), setup -135.8 to -116.9 ps
        with 157 cells resized (133 VT swaps) and 17 pin swaps; 3,236 nets
        routed again; ``DRT-1231`` in the first pass
    * - working-tree trial, also ``-match_cell_footprint``
@@ -146,10 +146,14 @@ The repair stage did not finish, so the top has no GDS from make:
 A probe of the repair up to legalization showed that the flop
 ``u_gather.g_half[1].g_entry[1].data[77]`` does not move (211.248, 180.360
 um, MX), so the pin's access is lost by a change around it, not by its own
-move. Within a micron of it, legalization places two of the stage's five new
-delay cells (``hold20499`` and ``hold27196``, row y = 180.90 um, two rows
-above the flop) and moves no other cell. A probe that padded the new cells by
-one site on each side for legalization stopped on the same ``DRT-1231``.
+move. No cell within a micron of it moves or changes master. The hold repair
+adds 885 delay cells, although ``RSZ-0032`` reports 5 hold buffers, and none
+of them lands within a micron of the flop (``hold20499`` and ``hold27196``,
+two rows above it, come from the global-route stage). An earlier reading of
+the probe took those two cells for new ones and the count for 5, which the
+record of the repair stage's pin access corrects
+(2026-12-24-top-repair-access). A probe that padded the new cells by one
+site on each side for legalization stopped on the same ``DRT-1231``.
 The cause was not found before the session's end.
 
 Not run on this top: the final stage, GDS, signoff's whole run, flat timing,

@@ -10,6 +10,12 @@ set reports $::env(TBR_BUILD)/reports
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TBR_CLOCK_LAYERS)
 
+# Route again with the global-route stage's layer adjustments and macro extension
+foreach {layers adjustment} $::env(TBR_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_macro_extension $::env(TBR_MACRO_EXTENSION)
+
 # Read the extracted parasitics at each corner
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(TBR_BUILD)/9_route.spef
@@ -61,6 +67,11 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
+
+# Find access points for the new and moved cells before the global route places their pins.
+# Without this, the top of 26d48dc stopped in its first detailed pass with DRT-1231 (no access
+# point) on the SE pin of a flop that repair had not touched.
+pin_access
 puts "routing [dict size $touched] nets again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/9_repair_congestion.rpt
 set passes 64
