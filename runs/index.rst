@@ -282,6 +282,17 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             same DRT-1231; not kept
 11:11  tbr_top    03287a5  repair     --        --      --         --        --     --      working-tree trial, 4,590 nets rerouted:
                                                                                             same DRT-1231; not kept
+15:35  tbr_top    13c88a4  repair     --        --      --         --        --     --      working-tree probe of pin_access and the
+                                                                                            stage's route settings: first pass ends,
+                                                                                            no DRT-1231 (2026-12-24-top-repair-access)
+16:15  tbr_top    13c88a4  final      --        --      --         --        739    75,534  repair stage to GDS; 864 delay cells;
+                                                                                            seven passes
+16:51  tbr_slice  13c88a4  final      --        --      --         --        805    --      separate build from the route stage; same
+                                                                                            LEF and Liberty views
+17:38  tbr_top    13c88a4  sign-off   -150.2    -1.166  -2.7       --        135    75,534  SIGNOFF FAIL, --record; 725 router
+                                                                                            violations, 81 LVS shorts, IR 5.40%
+17:49  tbr_slice  13c88a4  sign-off   -0.7      -0.001  +4.8       --        90     --      separate build; SIGNOFF FAIL on slack
+17:52  tbr_top    13c88a4  flat       -150.2    -1.803  -18.7      --        --     --      make flat-timing; scan shift PASS
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

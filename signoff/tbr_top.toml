@@ -112,6 +112,13 @@ scheme = "qualified"
 from = ["u_reg_port.req_write", "u_reg_port.req_addr*", "u_reg_port.req_wdata*"]
 reason = "registered by reg_clk before the request rises and held until the next access; core_clk takes them only once the synchronized request is seen"
 
+# The functional SDC leaves the scan inputs out of setup, so the check takes them as asynchronous
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan inputs, which reach only the first SI pin of each slice chain; scan_en holds every SI deselected in func, and the scan shift simulation covers them in shift"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.ack_rdata*"]
