@@ -91,7 +91,10 @@ First review
        (runs 2026-12-22-top-slice-clock-chains). After the tree stage of the
        routability-driven placement of ``66c607f``: -90.9 ps, again with no
        read bus among the 20 worst paths of any group at SS (runs
-       2026-12-23-top-tree-hold). Not detail-routed.
+       2026-12-23-top-tree-hold). Detail-routed top of ``13c88a4`` in
+       signoff's whole run: none of the 65 setup misses at SS lies on a
+       read bus, and the worst into the staging SRAMs (-14.2 ps) comes
+       from the gather's write select (runs 2026-12-24-top-repair-access).
    * - R5
      - A single-CB TB has no CRC24B and always fails. Every CRC16 TB and
        every TB up to 8,424 bits has ``C = 1`` and no CRC24B (TS 38.212,
@@ -151,7 +154,10 @@ First review
        netlists (39,601 flops), and comes out after exactly the chain's
        length. It passes on the routed slice of ``62c369b`` as well (4
        chains, 5,622 flops), and on the routed top of ``6d09b59`` with four
-       routed slice netlists (20 chains, 40,194 flops). The floorplan check confirms on the placed slice
+       routed slice netlists (20 chains, 40,194 flops), and again on the
+       routed top of ``13c88a4`` (20 chains, 40,245 flops) and the routed
+       slice of ``10d6ed6`` (4 chains, 5,634 flops). The floorplan
+       check confirms on the placed slice
        that every flop is a scan flop with its SE pin on ``scan_en``.
    * - R10
      - The utilization definition is not sign-off's figure. With the macros
@@ -164,8 +170,8 @@ First review
        The slice is sized for about 40% at placement.
      - Floorplan check (``scripts/check_floorplan.py``) in CI (passes): it
        measures 39.9% on the placed slice of ``1663679``. ``make
-       layout-figures-slice`` measures 43.5% on the routed slice of
-       ``6cf349c`` (passes its band of 40 to 52%, 2.5 points under the 46%
+       layout-figures-slice`` measures 43.6% on the routed slice of
+       ``10d6ed6`` (passes its band of 40 to 52%, 2.4 points under the 46%
        plan).
    * - R11
      - The IR-drop split gives the top too little. The SRAMs alone draw
@@ -183,7 +189,9 @@ First review
        ``make layout-figures-slice`` gives the same split figure. On the
        routed top of ``6d09b59`` with the real feed pattern, signoff's ``ir``
        check reads 3.79% against the top's 2.25% share (fails), 5.00% added
-       to the slice's (runs 2026-12-23-top-signoff).
+       to the slice's (runs 2026-12-23-top-signoff). On the routed top of
+       ``13c88a4`` it reads 5.40% inside a slice's footprint, 6.62% added
+       (fails, runs 2026-12-24-top-repair-access).
    * - R12
      - The slot-table port saturates on short CBs. One-beat CBs at one a
        cycle need a table write and a read each cycle on a single-port SRAM,

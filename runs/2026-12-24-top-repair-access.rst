@@ -162,6 +162,9 @@ this top:
 
 * ``make scan-shift-top``: SCAN SHIFT PASS, 20 chains, 40,245 flops,
   6,132 shift cycles, on the routed top with four routed slice netlists.
+* ``make scan-shift-slice`` on the main build's routed slice: SCAN SHIFT
+  PASS, 4 chains, 5,634 flops. ``make fourstate``: FOURSTATE PASS for both
+  levels on the RTL of ``44abb30``.
 * ``make layout-figures-top``: LAYOUT FIGURES FAIL, 3 of 18 items, all
   three on IR drop (5.404% against 2.25% at the top, 6.615% added against
   3%). Channels 11.934 um, M7 blockages 33.54%, no signal wire in a stripe

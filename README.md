@@ -69,8 +69,8 @@ mutation checks of the top on commit `13c88a4` and of the slice on
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 31,211 placed cells at NUM_CONTEXTS = 6 (30,454 synthesized) | measured size, above plan |
 | Top's own logic | about 15,000 cells | 48,572 synthesized (`tbr_top` alone, 26d48dc), 45,061 without buffers and ties; 75,534 routed with the tree and delay cells (13c88a4) | measured size, above plan; signoff's size check fails (45,061 against at most 45,000, runs/2026-12-24-top-repair-access.rst) |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 + 55,547) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through all 20 chains of the routed top of 13c88a4 with four routed slice netlists (`make scan-shift-top`, 40,245 flops, PASS), and through the routed slice of a48087a (4 chains, 5,622 flops, PASS) | met |
-| No control output unknown after reset | four-state simulation | slice and top pass on 6d23acd | met in RTL simulation |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 and 1,406 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through all 20 chains of the routed top of 13c88a4 with four routed slice netlists (`make scan-shift-top`, 40,245 flops, PASS), and through the routed slice of the main build (10d6ed6, 4 chains, 5,634 flops, PASS on 44abb30) | met |
+| No control output unknown after reset | four-state simulation | slice and top pass on the RTL of 44abb30 (`make fourstate`) | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 17 of 20 in control (13c88a4; 16 of 20 on 210f843) | met |
