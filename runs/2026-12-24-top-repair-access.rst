@@ -136,6 +136,22 @@ The setup misses are ``u_queue.count[5]`` into both queue SRAMs' write data
 only, so it cannot shorten these paths. Nor does it repair slew after its
 full detailed route, which leaves the 397 pins over the limit.
 
+The worst path shows both at once. The queue's write-data select is built
+at x = 120 um (``_72260_``, ``place8927``), while the even queue SRAM
+stands at x = 345 um. One ``BUFx24`` drives the 215 um wire to ``_72261_``
+beside the SRAM, whose input then sees 0.914 ns of slew, the worst slew pin
+of the run, and the gate takes 355 ps:
+
+.. code-block:: text
+
+     1   63.2685    0.0183    0.0300    1.1315 ^ place8927/Y (BUFx24_ASAP7_75t_SL)
+     1    2.3563    0.0525    0.3549    1.4864 ^ _72261_/Y (OA21x2_ASAP7_75t_SL)
+                                        1.5200   data arrival time
+                                       -0.1502   slack (VIOLATED)
+
+Buffering that wire after the route, or placing the select beside the
+queue SRAMs, is the next change to try. Neither was run.
+
 The IR analysis gives each slice 47.8 mW and the top 242.5 mW in all. The
 worst drop now lies inside a slice's footprint, where that power enters the
 top's grid, not at the queue SRAM. This was not looked into further.
