@@ -21,9 +21,15 @@ save_image -width 500 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $reports/10_final.png
 
-# Report both corners on extracted parasitics
+# Report both corners on extracted parasitics, written and read back for each corner, since the
+# timing scenes take none from the extraction's own corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TBR_BUILD)/10_final.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TBR_BUILD)/10_final.spef
+}
+report_parasitic_annotation
 foreach {scene delay} {slow max fast min} {
     puts [format "worst %s slack at %s: %.1f ps, total negative %.1f ps" $delay $scene \
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $delay]] \

@@ -11,10 +11,16 @@ set corner $::env(TBR_VIEW_CORNER)
 set views $::env(TBR_VIEW_DIR)
 file mkdir $views
 
-# Extract the routed slice, or estimate wires from placement on the clock tree stage
+# Extract the routed slice, or estimate wires from placement on the clock tree stage.
+# The extraction is written and read back for the corner, since the timing scene takes no
+# parasitics from the extraction's own corner: a view of 10d6ed6 written without this had
+# 31,877 of its drivers unannotated and output arcs up to 176 ps short.
 if {$stage eq "10_final"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/tbr_slice_$corner.spef
+    read_spef -corner $corner $views/tbr_slice_$corner.spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }
