@@ -82,8 +82,65 @@ cores 0 to 7 (15:15 to 16:15).
 The final stage's own summary reads +84.5 ps setup and -47.4 ps hold, the
 latter on the scan link from ``u_reg_block.arm_geom[3]`` to
 ``u_reg_block.read_wait[1]/SI``. Signoff's shift run at FF gives that link
-+101.7 ps. The final stage's figures are therefore not used, and the cause
-of the difference was not found.
++101.7 ps. The cause is in the next section, and the final stage's figures
+are not used.
+
+Extraction that no scene reads
+------------------------------
+
+A probe of the final stage's session on the top's final database found
+74,059 drivers without parasitics after ``extract_parasitics``, which
+annotates the extraction's own corner and not the timing scenes. Its
+worst setup, +84.5 ps, is therefore timed on pins alone. With the route
+stage's SPEF read per corner in the same session, 1,745 drivers stay
+unannotated (the SPEF is older than the netlist) and setup reads -118.4
+ps. The repair stage reads that SPEF per corner and is not affected.
+
+The slice's view stage extracted the same way. A probe on the main build's
+slice (``10d6ed6``) found 31,877 drivers unannotated, and the slow view it
+wrote is byte for byte the view in use. That is why the slice of the new
+repair stage gave the same views. With the extraction written and read back
+for the corner, the largest values of the output arcs grow by up to 176 ps
+(``rd_data[43]``, 536.9 to 713.2), and a few input constraints shrink by up
+to 18 ps. The top's flow and its sign-off run time the slices by the views
+as given, so every path through a slice pin above rests on slice arcs
+without wires. Flat timing, which reads each level's netlist and SPEF, is
+the check that sees them.
+
+``5098a85`` writes each corner's SPEF and reads it back in the view stage
+and in the final stage. The new views change the inputs of the top's
+floorplan stage, so the top runs again from there on the next make. That
+run did not fit in this session.
+
+In the separate build, ``make slice-final`` at ``5098a85`` reran the final
+and view stages of the slice of the new repair stage. Its final summary now
+reads -0.7 ps setup, as signoff does, and +10.0 ps hold. Each view session
+leaves 219 drivers unannotated. Against the views in use, the slow view's
+output arcs grow by up to 176 ps (``rd_data[43]``) and the fast view's by
+up to 99 ps (``scan_out[0]``), and input constraints shrink by up to 30 ps.
+
+``signoff run signoff/tbr_top.toml --only slack`` on the same routed top,
+with those views in place of the ones in use (``-D slice_views=...``),
+shows what the wire-less views hid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - views in use
+     - views of ``5098a85``
+   * - setup at SS, func
+     - -150.2 ps, 65 endpoints
+     - the same
+   * - output setup at SS, func
+     - passes
+     - -122.1 ps, 6 endpoints (``u_slice3/scan_out[1]`` to ``scan_out[17]``)
+   * - hold at FF, func and shift
+     - -2.7 ps, 3 endpoints
+     - -11.4 ps, 89 endpoints (``dec0_data[84]`` to ``u_slice0/dec_data[84]``)
+
+The new misses sit on the slices' scan outputs and decoder inputs, as
+flat timing already showed (-18.7 ps hold at the decoder inputs).
 
 Sign-off
 --------

@@ -293,6 +293,10 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             violations, 81 LVS shorts, IR 5.40%
 17:49  tbr_slice  13c88a4  sign-off   -0.7      -0.001  +4.8       --        90     --      separate build; SIGNOFF FAIL on slack
 17:52  tbr_top    13c88a4  flat       -150.2    -1.803  -18.7      --        --     --      make flat-timing; scan shift PASS
+18:37  tbr_slice  5098a85  views      -0.7      -0.001  +10.0      --        --     --      separate build; views with the extraction
+                                                                                            read back: output arcs up to 176 ps longer
+18:56  tbr_top    13c88a4  sign-off   -150.2    -1.166  -11.4      --        --     --      --only slack on the views of 5098a85:
+                                                                                            output setup -122.1 ps, 89 hold misses
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -25,7 +25,11 @@ staging SRAM, 59.8 ps port skew, 5.40% IR drop against its 2.25% share, and
 pattern through all 20 chains. With `13c88a4` the slice's repair stage
 changes as well. The slice built again with it has the same views but
 misses setup by 0.7 ps, and the main build still holds the earlier slice.
-Every open item stands in [signoff/pending](signoff/pending) with its
+The slice's hand-off views in use were written without the routed wires,
+so the top's figures above time the slices optimistically. `5098a85` mends
+the view stage, and timed with its views the same top also misses output
+setup by 122 ps and hold by 11.4 ps at the slices' pins. The top has not
+been rebuilt on them. Every open item stands in [signoff/pending](signoff/pending) with its
 figure, and [runs/index.rst](runs/index.rst) keeps the history of the runs.
 
 The RTL was frozen at commit `3471806`. After freeze an RTL change needs a
