@@ -15,37 +15,38 @@ same outline, pins and supply structure, and differ only in logic inside.
 Views
 -----
 
-The block's own views are not built yet, because the top has not been
-routed. ``make slice-final`` builds the slice from a clean checkout to its
-routed database, GDS (``build/tbr_slice/tbr_slice.gds``) and hand-off views
-(``build/tbr_slice/views/``: LEF, GDS and Liberty at SS, TT and FF, each
-corner written in a session of its own), with the router's violations that
-``signoff/pending`` lists. ``make top-place`` builds the top to a placed
-database. What exists now:
+``make slice-final`` builds the slice from a clean checkout to its routed
+database, GDS (``build/tbr_slice/tbr_slice.gds``) and hand-off views
+(``build/tbr_slice/views/``: LEF, GDS, and Liberty and SPEF at SS, TT and
+FF, each corner written in a session of its own). ``make top-final`` builds
+the top on those views to its routed database and GDS. Both carry the
+router's violations that ``signoff/pending`` lists. What exists now:
 
 =====================================  ==========================================
 File                                   Contents
 =====================================  ==========================================
 ``constraints/tbr_top.sdc``,           the block's constraints for ``func`` and
 ``constraints/tbr_top_shift.sdc``      ``shift`` mode
-``build/tbr_slice/abstract/``          the slice's abstract for the top:
-``tbr_slice.lef``,                     outline, pins and supply pins (LEF), and
-``tbr_slice_slow.lib``,                timing models at SS and FF from the
-``tbr_slice_fast.lib``                 placed slice, written by
-                                       ``make slice-place``
-``build/tbr_top/1_2_yosys.v``          the top's synthesized netlist, with the
-                                       slice and the SRAMs as blackboxes
-``build/tbr_slice/5_place.odb``,       the placed databases of both levels
-``build/tbr_top/5_place.odb``
+``build/tbr_slice/views/``             the slice's LEF, GDS, and Liberty and
+                                       SPEF for each corner, from the routed
+                                       and extracted slice
+``build/tbr_top/tbr_top.gds``          the whole block, slices included, with
+                                       the kit's standard cells merged in
+``build/tbr_top/10_final.v``,          the top's final netlist with scan
+``build/tbr_slice/10_final.v``         stitched, and the slice's
+``build/tbr_top/10_final.def``,        the routed databases of both levels
+``build/*/10_final.odb``
 =====================================  ==========================================
+
+Liberty views of the slice written before commit ``5098a85`` were timed
+without the routed wires, so their output arcs are up to 176 ps short at
+SS. Use views built at or after that commit.
 
 The views that the chip needs, and that are not built yet:
 
 =========  ==========================  ==========================================
 View       File                        Contents
 =========  ==========================  ==========================================
-GDS        ``tbr_top.gds``             the whole block, slices included, with
-                                       the kit's standard cells merged in
 LEF        ``tbr_top.lef``             abstract: outline, signal and supply
                                        pins, obstructions on M1 to M7 with the
                                        M7 stripes left open
