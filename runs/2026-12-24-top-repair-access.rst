@@ -21,8 +21,8 @@ around the pin changes. The SE net (``net14277``, 17 pins, driven by
 ``load_slew14278``) has no cell that repair resizes, moves or adds, so its
 wires are kept, and no cell within a micron of the flop moves. The pin spans
 the cell on M2 and has an M1 shape at each end (x = 211.46 to 211.56 um and
-212.45 to 212.50 um). The hold repair adds 885 delay cells, although
-``RSZ-0032`` reports 5 hold buffers. The detailed route after the repair
+212.45 to 212.50 um). In the probe the hold repair adds 885 delay cells,
+although ``RSZ-0032`` reports 5 hold buffers. The detailed route after the repair
 also routes every net again, not only the 3,157 touched ones: its first
 pass ends with 24,230 violations, against 23,208 in the route stage's first
 pass.
@@ -40,9 +40,9 @@ The slice's repair stage changes with it. The slice was built again from
 its route stage with ``13c88a4`` in a separate build folder. Its LEF and
 its three Liberty views are byte for byte those of the main build, so the
 top's stages keep their stamps. Its GDS differs, and its route ends with 805
-violations against 823. Its whole sign-off run is given below. The main
-build keeps the slice of the earlier repair stage, and the top's GDS merges
-that slice's GDS.
+violations against 823. Its whole sign-off run is given below. The top of
+this record was built on, and its GDS merges, the slice of the earlier
+repair stage. After these runs the build folder took the new slice.
 
 The stage
 ---------
@@ -292,8 +292,8 @@ under zero.
 Not run
 -------
 
-The main build's slice was not replaced by the new one, so the top's GDS
-and its levels check rest on the slice of the earlier repair stage. The
+The top's GDS and its levels check rest on the slice of the earlier repair
+stage. The top was not rebuilt on the new slice or its mended views. The
 top's DRC ran on the 240 windows that signoff draws by default. Nothing
 in this record was run on the ECO revisions.
 

@@ -24,7 +24,7 @@ staging SRAM, 59.8 ps port skew, 5.40% IR drop against its 2.25% share, and
 45,061 cells against the size limit of 45,000. The routed top shifts a
 pattern through all 20 chains. With `13c88a4` the slice's repair stage
 changes as well. The slice built again with it has the same views but
-misses setup by 0.7 ps, and the main build still holds the earlier slice.
+misses setup by 0.7 ps. The top's figures rest on the earlier slice.
 The slice's hand-off views in use were written without the routed wires,
 so the top's figures above time the slices optimistically. `5098a85` mends
 the view stage, and timed with its views the same top also misses output
