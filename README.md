@@ -105,16 +105,11 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 | `make layout-figures-slice`, `make layout-figures-top`, `make flat-timing` | utilization, channels, SLVT, M7 blockages, skew, IR split and flat timing (`-bad` twins must fail) |
 
 `make test` runs three lanes side by side (the slice's checks with the
-unit benches, the top's checks, and the flow). On a fresh clone of commit
-`21212c2`, with an empty HOME, on eleven cores (the slice flow on eight of
-them) while another build used the other four, it passed its 8 steps in 33
-minutes, most of it signoff's mutation and coverage checks of each level at
-three cores each. Since `a7aec10` each of those two lanes takes half the
-cores less one, and CI passed on the landing of `21db7bf` in 1,067 s (about
-18 minutes). On a fresh clone of `9e9ca33` with an empty HOME, on eight
-cores while a top build used four others, it passed in 1,423 s (about 24
-minutes), and CI passed on the landing of `917813f` in 1,263 s (about 21
-minutes). The project aims at 20.
+unit benches, the top's checks, and the flow). On a fresh clone of
+`1f9a5bd` with an empty HOME, on the machine's 15 cores with nothing else
+running, `bash .ci/run` passed its 8 steps in 1,332 s (about 22 minutes),
+most of it signoff's mutation and coverage checks of each level. CI passed
+on the landing of `3a85508` in 1,272 s. The project aims at 20 minutes.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
