@@ -17,8 +17,8 @@ Views
 
 ``make slice-final`` builds the slice from a clean checkout to its routed
 database, GDS (``build/tbr_slice/tbr_slice.gds``) and hand-off views
-(``build/tbr_slice/views/``: LEF, GDS, and Liberty and SPEF at SS, TT and
-FF, each corner written in a session of its own). ``make top-final`` builds
+(``build/tbr_slice/views/``: LEF, GDS, SPEF, and Liberty at SS, TT and FF,
+each corner written in a session of its own). ``make top-final`` builds
 the top on those views to its routed database and GDS. Both carry the
 router's violations that ``signoff/pending`` lists. What exists now:
 
@@ -27,9 +27,9 @@ File                                   Contents
 =====================================  ==========================================
 ``constraints/tbr_top.sdc``,           the block's constraints for ``func`` and
 ``constraints/tbr_top_shift.sdc``      ``shift`` mode
-``build/tbr_slice/views/``             the slice's LEF, GDS, and Liberty and
-                                       SPEF for each corner, from the routed
-                                       and extracted slice
+``build/tbr_slice/views/``             the slice's LEF, GDS, SPEF, and Liberty
+                                       for each corner, from the routed and
+                                       extracted slice
 ``build/tbr_top/tbr_top.gds``          the whole block, slices included, with
                                        the kit's standard cells merged in
 ``build/tbr_top/10_final.v``,          the top's final netlist with scan
