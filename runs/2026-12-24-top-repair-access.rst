@@ -118,6 +118,15 @@ reads -0.7 ps setup, as signoff does, and +10.0 ps hold. Each view session
 leaves 219 drivers unannotated. Against the views in use, the slow view's
 output arcs grow by up to 176 ps (``rd_data[43]``) and the fast view's by
 up to 99 ps (``scan_out[0]``), and input constraints shrink by up to 30 ps.
+Since ``8e1cad6`` the view stage reads the final stage's SPEF instead of
+extracting again in each corner's session. Run in the main build, that
+gave the same views byte for byte.
+
+.. image:: tbr_slice_route_repair.png
+   :alt: tbr_slice routed with the repair stage of 13c88a4, four banks over the logic band
+
+The slice routed with the repair stage of ``13c88a4`` (the final stage's
+own picture, reduced to 64 colours).
 
 ``signoff run signoff/tbr_top.toml --only slack`` on the same routed top,
 with those views in place of the ones in use (``-D slice_views=...``),
