@@ -11,10 +11,15 @@ unset_case_analysis [get_ports scan_en]
 
 # Free the clock gates for sizing and the delay cells for hold repair
 # Synthesis must neither infer a clock gate nor map logic to a delay cell, so both stay out of
-# its cell list. The RTL's gates are ICGx1, and the clock slew is held under its 60 ps limit.
+# its cell list. The RTL's gates are ICGx1.
 unset_dont_use [get_lib_cells {ICGx*_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-set tbr_clock_slew 0.050
+
+# Hold the clock slew under sign-off's 60 ps
+# The libraries' time unit is the picosecond, while the tree's buffer characterization takes
+# seconds.
+set tbr_clock_slew 60
 set_max_transition $tbr_clock_slew -clock_path [all_clocks]
+configure_cts_characterization -max_slew [expr {$tbr_clock_slew * 1e-12}]
 
 # Build the register tree on M5, with the SRAMs and any hardened slices taken off it
 # The platform estimates clock wires at 51 ohm/um, while M5 has about 19.
@@ -79,5 +84,9 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
     > $reports/7_cts_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_electrical.rpt
+
+# Count the pins over their slew limit, clock pins against the tree's bound
+puts [format "pins over their slew limit: %d (clock pins limited to %d ps)" \
+    [sta::max_slew_violation_count] $tbr_clock_slew]
 
 write_db $::env(TBR_BUILD)/7_cts.odb

@@ -68,9 +68,9 @@ dict for {name net} $touched {
     }
 }
 
-# Find access points for the new and moved cells before the global route places their pins.
-# Without this, the top of 26d48dc stopped in its first detailed pass with DRT-1231 (no access
-# point) on the SE pin of a flop that repair had not touched.
+# Find access points for the new and moved cells before the global route places their pins
+# Detailed routing stops with DRT-1231 on a pin that has no access point, and legalization can
+# leave one on a flop that repair did not touch.
 pin_access
 puts "routing [dict size $touched] nets again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/9_repair_congestion.rpt

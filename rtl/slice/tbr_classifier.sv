@@ -111,6 +111,7 @@ module tbr_classifier
   logic             write_ptr;
   logic             read_ptr;
   logic [1:0]       count;
+  logic             room;
   logic [1:0]       count_next;
   logic             accept;
   logic             in_valid;
@@ -221,7 +222,10 @@ module tbr_classifier
     return lanes;
   endfunction
 
-  // Hold two beats so that dec_ready comes from a flop
+  // Hold two beats so that dec_ready comes from flops
+  // The room flop stays set through reset and the registered reset gates it, so the stream stops
+  // in the first cycle in which the slice's logic is in reset.
+  assign dec_ready = room && rst_n;
   assign accept = dec_valid && dec_ready;
   assign in_valid = count != 2'd0;
   assign in = entry[read_ptr];
@@ -237,12 +241,12 @@ module tbr_classifier
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       count <= '0;
-      dec_ready <= 1'b0;
+      room <= 1'b1;
     end else begin
       write_ptr <= write_ptr ^ accept;
       read_ptr <= read_ptr ^ take;
       count <= count_next;
-      dec_ready <= count_next != 2'd2;
+      room <= count_next != 2'd2;
     end
   end
 
