@@ -36,6 +36,7 @@ TOP_ROUTE = flow/top/route.mk
 # Later stages read the slice's Liberty themselves.
 
 # Run a stage only when the hash of its inputs differs from its stamp.
+# The command runs in a plain subshell, because set -e is ignored where an exit status is tested.
 # $(1) stamp, $(2) inputs, $(3) output, $(4) command
 define top_stage
 @mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs; \
@@ -44,14 +45,18 @@ if [ "$$sha" = "$$(cat $(1) 2>/dev/null)" ] && [ -f $(3) ]; then \
 	echo "$(notdir $(3)): inputs unchanged"; \
 else \
 	echo "$(notdir $(3)): running"; rm -f $(1); \
-	( set -e; $(4) ) && echo "$$sha" > $(1); \
+	( set -e; $(4) ); status=$$?; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	echo "$$sha" > $(1); \
 fi
 endef
 
 # Run one of the own Tcl stages in openroad, with the flow's settings
+# A name in the constraints that matches nothing stops the stage too.
 # $(1) script, $(2) log name
 top_openroad = $(TOP_ORFS) RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) run >$(TOP_BUILD)/logs/$(2).log 2>&1 \
-	|| { tail -30 $(TOP_BUILD)/logs/$(2).log; false; }
+	|| { tail -30 $(TOP_BUILD)/logs/$(2).log; false; }; \
+	if grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(TOP_BUILD)/logs/$(2).log; then false; fi
 
 .PHONY: feed-points top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-clean top-force
 
