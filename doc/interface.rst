@@ -119,7 +119,9 @@ is 1 except in these cases, which hold it low until they clear:
 * The beat is the first of a CB that will be written to the ring, and the
   ring has no free page or the context's slot-table entry for that CB is
   still in use by an earlier CB that has not been drained. A CB that reuses
-  its context's kept page does not wait for a page.
+  its context's kept page does not wait for a page. The waiting beat stays
+  in the slice's two-entry input register, which takes one more beat before
+  ``decN_ready`` falls.
 * The packer writes one ring word a cycle. Where a beat completes two words
   (the first beat of a CB whose predecessor left 16 or more bytes in the
   residue) or the TB's tail must be written after its last beat (the residue
@@ -214,12 +216,13 @@ Bits       Verdict descriptor           Data descriptor
 =========  ===========================  =====================================
 
 A verdict descriptor is pushed for every transmission of a TB that is not
-aborted, as soon as its verdict is formed. With no other descriptor waiting
-and a credit in hand, ``desc_valid`` rises at most 13 cycles after the cycle
-in which the TB's last beat is transferred on its decoder stream. A verdict
-descriptor has priority over a data descriptor in the same cycle, and the
-verdicts of different slices leave in the order in which they were formed,
-slice 0 first within a cycle.
+aborted, as soon as its verdict is formed. When the TB's last beat is
+transferred on its decoder stream with no CB waiting in the slice's input
+register for a ring page or a slot-table entry, and with no other descriptor
+waiting and a credit in hand, ``desc_valid`` rises at most 13 cycles after
+the cycle of that transfer. A verdict descriptor has priority over a data
+descriptor in the same cycle, and the verdicts of different slices leave in
+the order in which they were formed, slice 0 first within a cycle.
 
 A data descriptor is pushed once a TB's data is complete in memory (the
 response to its last write has returned) or once it has been aborted and its
@@ -275,10 +278,11 @@ zero, and clears every register of the ``core_clk`` domain. Beats, bursts
 and descriptors in flight are lost. While it lasts, ``decN_ready``,
 ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and ``desc_valid`` are 0,
 and no acknowledge is generated. An access whose acknowledge was generated
-just before the reset took effect and returns its data. A register access that is in flight while the reset is
-asserted is acknowledged after it ends, takes effect at most once, and
-returns zero if it is a read. An access that starts after the reset ends is
-performed as usual.
+just before the reset took effect completes and returns its data. A
+register access that is in flight while the reset is asserted is
+acknowledged after it ends, takes effect at most once, and returns zero if
+it is a read. An access that starts after the reset ends is performed as
+usual.
 
 A reset of ``reg_clk`` alone clears the register port front end. While it
 lasts ``csr_ack`` is 0 and requests are ignored. An access that is in flight
@@ -416,8 +420,9 @@ transmission (for the resume CB ``r`` of a retransmission, CB ``r - 1`` in
 that retransmission), and the CB before it has been drained. CBs below the
 resume index that passed before a retransmission arm keep draining across
 it. The last 32-byte beat of the TB is written only after a
-passing verdict. The words of one context reach memory in address order.
-Contexts are drained in any order with respect to each other.
+passing verdict. The words of one context reach memory in address order,
+except that a transmission with resume index 0 writes the TB again from
+``A``. Contexts are drained in any order with respect to each other.
 
 Abort
 ~~~~~

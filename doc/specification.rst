@@ -174,9 +174,9 @@ the input rate never waits for the table and the readout catches up after a
 run of short CBs.
 
 A CB that will be written is accepted only when a page and its table entry
-are both free, or when it reuses its context's kept page. Otherwise
-``dec_ready`` is held low until the earlier CB that holds the entry has been
-drained. Draining never waits for a later CB of the same context, so this
+are both free, or when it reuses its context's kept page. Otherwise its
+first beat waits in the input register until the earlier CB that holds the
+entry has been drained, and ``dec_ready`` falls once that register is full. Draining never waits for a later CB of the same context, so this
 wait ends once the memory has taken the earlier CB's data.
 
 Readout
@@ -713,7 +713,7 @@ Verdict latency
 ~~~~~~~~~~~~~~~
 
 The interface document promises ``desc_valid`` within 13 cycles of the
-TB's last beat, with no other descriptor waiting and a credit in hand. The
+TB's last beat under the conditions of its section Descriptor push. The
 path, cycle by cycle from the cycle in which the last beat is transferred
 (cycle 0), when the packer has no word of an earlier beat still to send:
 
