@@ -17,8 +17,9 @@ Terms
 
 A *context* is one TB of one carrier and codeword. Each slice holds
 ``NUM_CONTEXTS`` contexts, numbered from 0. A context is *armed* by
-software for one TB and stays busy until the TB's data is complete in
-memory or the TB is aborted.
+software for one TB. It stays busy until the TB's data is complete in
+memory, or the TB is aborted, and its last verdict descriptor has been
+pushed.
 
 Each arm gives the TB's geometry:
 
@@ -41,7 +42,8 @@ none (TS 38.212, section 5.2.2). An arm is rejected unless
 ``C = 1``.
 
 Each accepted arm gives the context a new 4-bit *generation*, which counts
-up from 0 after reset and wraps.
+up and wraps. The first arm of a context after a core reset gets generation
+0.
 
 Bit and byte order
 ------------------
@@ -172,9 +174,10 @@ of type INCR, of 32-byte beats, with ID 0, and the responses return in
 order. A burst never crosses a 512-byte boundary. The master issues a
 burst's address only when all of the burst's beats are held in the DMA
 gather, so every burst that has started completes with its own data, also
-after an abort or a timeout. Write data follows its address in order, and a
-beat's strobes are 1 exactly for the bytes of the TB that it carries. A beat
-with no strobe set can occur where a burst is closed early, and writes
+after an abort or a timeout. W bursts come in the order of their addresses
+on AW, and a burst's data can be presented before its address is accepted.
+A beat's strobes are 1 exactly for the bytes of the TB that it carries. A
+beat with no strobe set can occur where a burst is closed early, and writes
 nothing.
 
 ``axi_bready`` is 1 except while the ``core_clk`` domain is in reset. The
@@ -193,7 +196,8 @@ Port                 Dir  Bits  Function
 ``desc_credit``      in   1     layer 2 returns one credit in this cycle
 ===================  ===  ====  ===============================================
 
-Each descriptor takes one credit. The credit count is zero after a reset of
+Each descriptor takes one credit. A descriptor never uses a credit that is
+returned in its own cycle. The credit count is zero after a reset of
 ``core_clk``, and layer 2 must return its full depth of credits after that
 reset. Layer 2's receiver is expected to be reset with ``core_rst_n``. The
 count saturates at 255.
@@ -210,7 +214,8 @@ Bits       Verdict descriptor           Data descriptor
 35         1 if the TB passed           1 if the TB was aborted
 34         1 if a CB that counts for    1 if a write response was not OKAY
            the verdict failed its
-           CRC24B
+           CRC24B or a protocol
+           error, also for ``C = 1``
 33:32      00                           00
 31:0       destination address ``A``    destination address ``A``
 =========  ===========================  =====================================
@@ -321,8 +326,8 @@ Address  Name              Type  Contents
                                  ``slot_tick``
 0x06     ``CREDITS``       RO    [7:0] descriptor credits in hand
 0x07     ``QUEUE``         RO    [8:0] entries in use
-0x08-    ``BUSY0`` to      RO    [NUM_CONTEXTS-1:0] one bit for each context
-0x0B     ``BUSY3``               of slice 0 to 3 that is not idle
+0x08-    ``BUSY0`` to      RO    [NUM_CONTEXTS-1:0] one bit for each busy
+0x0B     ``BUSY3``               context of slice 0 to 3
 0x0C     reserved          --    for the HARQ timeout change
 =======  ================  ====  ==============================================
 
@@ -330,6 +335,10 @@ The reason codes of ``ARM_RESULT`` and ``ABORT_RESULT`` are 0 (accepted),
 1 (the context is busy), 2 (the context does not wait for a
 retransmission), 3 (the queue is full), 4 (the geometry is not valid) and
 5 (the context number is ``NUM_CONTEXTS`` or more, or the context is idle).
+Where more than one applies, a context number of ``NUM_CONTEXTS`` or more
+gives 5. Otherwise a retransmission gives 2 before 1, an abort gives 5 for
+an idle context and 1 for a passed or aborting one, and a new TB gives 1,
+then 3, then 4.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -341,13 +350,19 @@ Address     Name          Type  Contents
                                 saturating
 0x41+8s     ``ERRORS``    RO    [15:0] decoder protocol errors, saturating
 0x42+8s     ``ARMED``     RO    [NUM_CONTEXTS-1:0] contexts armed in the
-                                slice
+                                slice, from the arm until the slice has read
+                                out the TB's last word or sent the closing
+                                word of its abort
 0x43+8s     ``PAGES``     RO    [3:0] free ring pages, [7:4] kept pages
 0x44+8s     reserved      --    for the bank-arbitration change
 ==========  ============  ====  ===============================================
 
 A read gives the value of some cycle between the request and the
-acknowledge. The counters are cleared only by a ``core_clk`` reset.
+acknowledge. A register shows a port event within eight cycles, except that
+``DROPPED`` and ``ERRORS`` count a beat when it leaves the slice's input
+register. Beats still in it when an abort lands count in ``DROPPED``. How
+many errors a CB that breaks more than one rule counts is free. The counters
+are cleared only by a ``core_clk`` reset.
 
 Arming, verdicts and data
 -------------------------
@@ -369,9 +384,10 @@ passed       the verdict was a pass, and the data is being written
 aborting     aborted, and its last writes are not yet answered
 ===========  ===========================================================
 
-A new TB (bit 8 clear) is accepted only for an idle context whose last
-verdict descriptor has been pushed, when the queue has a free entry and the
-geometry is valid. It takes the next queue entry.
+A new TB (bit 8 clear) is accepted only for a context that is not busy,
+when the queue has a free entry and the geometry is valid. It takes the next
+queue entry. Queue indices are given in turn from 0 after a core reset and
+wrap after 255.
 A retransmission (bit 8 set) is accepted only for a failed context whose
 verdict descriptor has been pushed; the geometry, address and slot
 registers are not used, and the TB keeps its queue entry. While the verdict
@@ -431,11 +447,13 @@ Writing ``ABORT`` aborts an active or failed TB; it is rejected for a TB
 in any other state. The context moves to aborting, and its later beats are
 dropped. Its pages that have not been drained are freed, bursts that have
 started are completed, and the verdict of the aborted transmission is never
-pushed. After the last write response of the TB the context becomes idle
-and the data descriptor is pushed in queue order, with bit 35 set. An abort
-that meets a passing verdict in flight still ends this way: the verdict is
-not pushed, and memory may hold the whole TB. Memory
-between ``A`` and ``A + C*P`` may then hold any part of the TB's data.
+pushed. Aborting a failed TB does not withdraw its fail verdict descriptor
+if that still waits for a credit. After the last write response of the TB
+the context becomes idle and the data descriptor is pushed in queue order,
+with bit 35 set. An abort that meets a passing verdict in flight still ends
+this way: the verdict is not pushed, and memory may hold the whole TB.
+Memory between ``A`` and ``A + C*P`` may then hold any part of the TB's
+data.
 
 Page allocation
 ~~~~~~~~~~~~~~~
@@ -445,7 +463,8 @@ written takes a free page at its first beat, lowest number first. When no
 page is free, the stream waits, as above. A page is freed when its last word
 has been drained, when its CB is discarded by an abort or by a verdict whose
 resume index is 0, or, for a kept page, when its CB has been written again
-and drained.
+and drained. A verdict whose resume index is 0 because CB 0 failed keeps
+CB 0's page.
 
 Memory contents
 ---------------
@@ -485,7 +504,7 @@ Port                   Dir  Bits  Function
 ``vd_ctx``             out  4     its context
 ``vd_gen``             out  4     its generation
 ``vd_pass``            out  1     the TB passed
-``vd_cbfail``          out  1     some CB failed its CRC24B
+``vd_cbfail``          out  1     bit 34 of the verdict descriptor
 ``vd_resume``          out  8     the new resume index
 ``vd_slot``            out  8     the TB's slot
 ``vd_addr``            out  32    the TB's address ``A``
