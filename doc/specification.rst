@@ -176,8 +176,9 @@ run of short CBs.
 A CB that will be written is accepted only when a page and its table entry
 are both free, or when it reuses its context's kept page. Otherwise its
 first beat waits in the input register until the earlier CB that holds the
-entry has been drained, and ``dec_ready`` falls once that register is full. Draining never waits for a later CB of the same context, so this
-wait ends once the memory has taken the earlier CB's data.
+entry has been drained, and ``dec_ready`` falls once that register is full.
+Draining never waits for a later CB of the same context, so this wait ends
+once the memory has taken the earlier CB's data.
 
 Readout
 ~~~~~~~
