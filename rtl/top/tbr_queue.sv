@@ -151,6 +151,19 @@ module tbr_queue (
     end
   end
 
+  // Count the entries in use
+  // The head's entry stays counted until its data descriptor is taken, so that the tail cannot
+  // reuse its index while the descriptor that carries it still waits for a credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (write_new && !ddesc_take) begin
+      count <= count + 9'd1;
+    end else if (ddesc_take && !write_new) begin
+      count <= count - 9'd1;
+    end
+  end
+
   // Engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +174,6 @@ module tbr_queue (
       head_dirty <= 1'b0;
       head <= '0;
       tail <= '0;
-      count <= '0;
       idx <= '0;
       mod_gen <= '0;
       mod_aborted <= 1'b0;
@@ -181,7 +193,6 @@ module tbr_queue (
         Q_IDLE: begin
           if (write_new) begin
             tail <= tail + 8'd1;
-            count <= count + 9'd1;
             op_pending <= 1'b0;
             op_done <= 1'b1;
           end else if (read_retx) begin
@@ -224,7 +235,6 @@ module tbr_queue (
                 ddesc_valid <= 1'b1;
                 ddesc_data <= {2'b10, entry[F_SLICE +: 2], entry[F_CTX +: 4], entry[F_GEN +: 4], entry[F_SLOT +: 8], head, entry[F_ABORTED], entry[F_WERR], 2'b00, entry[F_ADDR +: 32]};
                 head <= head + 8'd1;
-                count <= count - 9'd1;
               end else begin
                 head_dirty <= 1'b0;
               end
