@@ -68,13 +68,9 @@ module tbr_axi_resp (
   end
 
   // Ready except in reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_bready <= 1'b0;
-    end else begin
-      axi_bready <= 1'b1;
-    end
-  end
+  // Drive the ready from the registered reset itself, so that it falls in the first cycle in
+  // which this logic is in reset. A flop cleared by that reset would stay 1 for one more cycle.
+  assign axi_bready = rst_n;
 
   // Response of each burst to its context
   always_ff @(posedge clk) begin
