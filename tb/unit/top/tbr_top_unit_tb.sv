@@ -321,6 +321,8 @@ module tbr_top_unit_tb;
   desc_t verdicts_seen[$];
   desc_t data_seen[$];
   int    credits_given = 0;
+  int    credit_ahead = 16;
+  int    credit_extra = 0;
   int    descs_seen = 0;
   int    latency_min = 1000;
   int    latency_max = 0;
@@ -349,12 +351,16 @@ module tbr_top_unit_tb;
         desc_credit <= 1'b0;
         credits_given = 0;
         descs_seen = 0;
-      end else if (credit_mode == 1 && credits_given < descs_seen + 16) begin
+      end else if (credit_mode == 1 && credits_given < descs_seen + credit_ahead) begin
         desc_credit <= 1'b1;
         credits_given++;
       end else if (credit_mode == 2 && credits_given < 400) begin
         desc_credit <= 1'b1;
         credits_given++;
+      end else if (credit_mode == 0 && credit_extra != 0) begin
+        desc_credit <= 1'b1;
+        credits_given++;
+        credit_extra--;
       end else begin
         desc_credit <= 1'b0;
       end
@@ -703,6 +709,8 @@ module tbr_top_unit_tb;
       "records":    test_records();
       "retx_hold":  test_retx_hold();
       "port_reset": test_port_reset();
+      "queue_hold": test_queue_hold();
+      "bready_reset": test_bready_reset();
       default:      check(0, {"unknown test ", test});
     endcase
     check(model_errors == 0, "no errors inside the slice models");

@@ -924,3 +924,198 @@
     csr_req <= 1'b0;
     while (csr_ack) @(posedge reg_clk);
   endtask
+
+  // A head whose data descriptor waits for a credit keeps its queue entry
+  task automatic test_queue_hold();
+    logic [31:0] result;
+    logic [31:0] value;
+    int verdicts_expected;
+    int waited;
+
+    // Hold the head on a failed TB, with two credits kept in hand
+    credit_ahead = 2;
+    fail_transmissions[0][0] = 3;
+    arm_tb(0, 0, 32'h5000_0000, 1, 64, 4, 8'd0, 1'b0, result);
+    check(result[0], "head TB armed");
+    send_tb_beats(0, 0, 1, 4);
+    wait_decoder_idle(0);
+    verdicts_expected = 1;
+    wait_verdicts(verdicts_expected, 500);
+
+    // Fill the queue behind the head
+    $display("filling the queue behind the failed head");
+    csr_write32(8'h02, geom_word(1, 32, 2, 1'b0));
+    for (int i = 1; i < 256; i++) begin
+      int ctx;
+      logic [31:0] a;
+      tb_t r;
+      ctx = i % NC;
+      a = 32'h5100_0000 + 32'(i) * 32'h40;
+      if (i >= NC) begin
+        wait_ctx_idle(1, ctx);
+      end
+      csr_write32(8'h01, a);
+      csr_write32(8'h03, {8'd0, 8'(i), 7'd0, 1'b0, 4'(ctx), 2'd0, 2'd1});
+      csr_read32(8'h03, result);
+      check(result[0] && result[15:8] == 8'(i), $sformatf("arm %0d takes queue index %0d (%h)", i, i, result));
+      r.slice = 1;
+      r.ctx = ctx;
+      r.gen = result[7:4];
+      r.slot = 8'(i);
+      r.qidx = result[15:8];
+      r.addr = a;
+      r.aborted = 0;
+      r.werr = 0;
+      r.c = 1;
+      r.p = 32;
+      r.done = 0;
+      arms.push_back(r);
+      range_lo.push_back(a);
+      range_hi.push_back(a + 32);
+      send_tb_beats(1, ctx, 1, 2);
+    end
+    for (int c = 0; c < NC; c++) wait_ctx_idle(1, c);
+    verdicts_expected += 255;
+    wait_verdicts(verdicts_expected, 500);
+    csr_read32(8'h07, value);
+    check(value == 32'd256, $sformatf("QUEUE holds 256 TBs (%0d)", value));
+    credit_mode = 0;
+    wait_cycles(20);
+    csr_read32(8'h06, value);
+    check(value == 32'd2, $sformatf("two credits in hand (%0d)", value));
+
+    // Spend both credits on two failed retransmissions of the head
+    $display("two failed retransmissions of the head spend both credits");
+    for (int r = 0; r < 2; r++) begin
+      arm_tb(0, 0, 32'h0, 1, 64, 4, 8'd0, 1'b1, result);
+      check(result[0], $sformatf("failed retransmission %0d of the head accepted (%h)", r + 1, result));
+      send_tb_beats(0, 0, 1, 4);
+      wait_decoder_idle(0);
+      verdicts_expected++;
+      wait_verdicts(verdicts_expected, 500);
+    end
+    csr_read32(8'h06, value);
+    check(value == 32'd0, $sformatf("no credit left (%0d)", value));
+
+    // Pass the head, and let one credit carry its verdict only
+    $display("passing retransmission, one credit for its verdict");
+    arm_tb(0, 0, 32'h0, 1, 64, 4, 8'd0, 1'b1, result);
+    check(result[0], $sformatf("passing retransmission of the head accepted (%h)", result));
+    send_tb_beats(0, 0, 1, 4);
+    wait_decoder_idle(0);
+    wait_cycles(50);
+    check(verdicts_seen.size() == verdicts_expected, "the passing verdict waits for a credit");
+    credit_extra = 1;
+    verdicts_expected++;
+    wait_verdicts(verdicts_expected, 500);
+    wait_ctx_idle(0, 0);
+    waited = 0;
+    while (!dut.u_queue.ddesc_valid && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(20);
+    check(dut.u_queue.ddesc_valid && data_seen.size() == 0, "the head's data descriptor waits for a credit");
+    csr_read32(8'h06, value);
+    check(value == 32'd0, $sformatf("no credit in hand while the head's descriptor waits (%0d)", value));
+
+    // The entry of the waiting descriptor still counts
+    csr_read32(8'h07, value);
+    check(value == 32'd256, $sformatf("QUEUE still reads 256 while the head's data descriptor waits (%0d)", value));
+    arm_tb(2, 0, 32'h5200_0000, 1, 32, 2, 8'd0, 1'b0, result);
+    check(result == 32'h6, $sformatf("arm while the head's descriptor waits rejected with reason 3 (%h)", result));
+
+    // Drain, then the index of the head is free again
+    $display("draining the queue");
+    credit_ahead = 16;
+    credit_mode = 1;
+    wait_data(256, 20000);
+    check_all_data();
+    check(missing_bytes(arms[0]) == 0, "the head TB is complete in memory");
+    check_all_verdicts(0);
+    csr_read32(8'h07, value);
+    check(value == 32'd0, $sformatf("QUEUE empty after the drain (%0d)", value));
+    arm_tb(2, 0, 32'h5200_0000, 1, 32, 2, 8'd0, 1'b0, result);
+    check(result[0] && result[15:8] == 8'd0, $sformatf("the arm after the drain takes queue index 0 (%h)", result));
+    send_tb_beats(2, 0, 1, 2);
+    wait_data(1, 5000);
+    check_all_data();
+  endtask
+
+  // axi_bready follows the top's reset register in mid-traffic
+  task automatic test_bready_reset();
+    logic [31:0] result;
+    logic [31:0] value;
+    int waited;
+
+    // Start traffic until a burst waits for its response
+    aw_ready_pct = 50;
+    w_ready_pct = 50;
+    b_delay_max = 10;
+    arm_tb(0, 0, 32'h6400_0000, 8, 1053, 66, 8'd1, 1'b0, result);
+    arm_tb(1, 0, 32'h6500_0000, 8, 1053, 66, 8'd1, 1'b0, result);
+    send_tb_beats(0, 0, 8, 66);
+    send_tb_beats(1, 0, 8, 66);
+    waited = 0;
+    while (!(axi_bvalid && dut.u_axi_resp.wptr != dut.u_axi_resp.rptr) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(axi_bvalid && dut.u_axi_resp.wptr != dut.u_axi_resp.rptr, "a write response is offered in traffic before the core reset");
+    $display("core reset for 8 cycles at cycle %0d", cycle);
+    credit_mode = 0;
+
+    // Drive core_rst_n low for 8 cycles, changing it between edges so that the next edge samples
+    // it. Cycle 1 follows the edge that samples the change.
+    @(negedge core_clk);
+    check(dut.core_rst_local && axi_bready, "cycle 0: reset register and axi_bready still 1");
+    core_rst_n <= 1'b0;
+    for (int i = 1; i <= 8; i++) begin
+      @(negedge core_clk);
+      check(!dut.core_rst_local, $sformatf("cycle %0d: the top's reset register is asserted", i));
+      check(!axi_bready, $sformatf("cycle %0d of the reset: axi_bready is 0 (%0d)", i, axi_bready));
+      if (i == 8) begin
+        core_rst_n <= 1'b1;
+      end
+    end
+    @(negedge core_clk);
+    check(dut.core_rst_local, "cycle 1 after the release: the top's reset register is released");
+    check(axi_bready, $sformatf("cycle 1 after the release: axi_bready is 1 (%0d)", axi_bready));
+    for (int i = 2; i <= 4; i++) begin
+      @(negedge core_clk);
+      check(axi_bready, $sformatf("cycle %0d after the release: axi_bready is 1 (%0d)", i, axi_bready));
+    end
+
+    // Drop the decoder beats that the reset cut off
+    dec_flush = 1;
+    for (int s = 0; s < 4; s++) begin
+      cb_job_t job;
+      while (dec_jobs[s].try_get(job)) begin
+        dec_pending[s]--;
+      end
+    end
+    wait_cycles(4);
+    for (int s = 0; s < 4; s++) wait_decoder_idle(s);
+    dec_flush = 0;
+    arms.delete();
+    data_seen.delete();
+    verdicts_seen.delete();
+    data_checked = 0;
+    for (int s = 0; s < 4; s++) begin
+      verdict_sent[s].delete();
+      vd_cycles[s].delete();
+    end
+
+    // A TB after the reset gets its write responses
+    credit_mode = 1;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    b_delay_max = 0;
+    arm_tb(2, 2, 32'h6600_0000, 2, 100, 7, 8'd2, 1'b0, result);
+    check(result == {16'd0, 8'd0, 4'd0, 3'd0, 1'b1}, $sformatf("arm after the core reset accepted (%h)", result));
+    send_tb_beats(2, 2, 2, 7);
+    wait_data(1, 5000);
+    check_all_data();
+    check(missing_bytes(arms[0]) == 0, "TB after the core reset complete in memory");
+    check(!dut.u_axi_resp.b_valid_q && dut.u_axi_resp.wptr == dut.u_axi_resp.rptr, "every burst after the reset answered");
+  endtask
