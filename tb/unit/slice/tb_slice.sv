@@ -121,6 +121,8 @@ module tb_slice;
   logic [3:0]  pair_ctx;
   longint unsigned last_addr [16];
   int          ready_low_cycles = 0;
+  int          beats_taken = 0;
+  int          reset_beats = 0;
   int          max_latency = 0;
   int          verdict_cycles [$];
   string       only;
@@ -199,6 +201,12 @@ module tb_slice;
     end
     if (dec_valid && !dec_ready) begin
       ready_low_cycles <= ready_low_cycles + 1;
+    end
+    if (dec_valid && dec_ready) begin
+      beats_taken <= beats_taken + 1;
+    end
+    if (dec_valid && dec_ready && !dut.rst_n) begin
+      reset_beats <= reset_beats + 1;
     end
   end
 
@@ -915,6 +923,89 @@ module tb_slice;
     finish_test("reset");
   endtask
 
+  // Hold core_rst_n low for 8 cycles while the stream offers a beat in every cycle. Cycle 1
+  // follows the edge that samples the change, and the slice's reset register is asserted in it.
+  task automatic test_reset_ready();
+    transport_block t;
+    int closed_before;
+    int taken_from;
+    int reset_beats_before;
+    logic [31:0] dropped;
+    $display("test reset_ready: dec_ready in each cycle of a core reset in mid-traffic");
+    t = new(2, 32'hD200_0000, 6, 500, 32, 1'b0, 82);
+    build(t, 1'b0);
+    arm(t);
+    credit_hold = 1'b1;
+    reset_beats_before = reset_beats;
+    taken_from = 0;
+    fork
+      send_tb(t);
+      begin
+        repeat (100) @(negedge clk);
+        if (!dut.rst_n || !dec_ready) begin
+          error("cycle 0: the reset register or dec_ready is not 1");
+        end
+        core_rst_n = 1'b0;
+        for (int i = 1; i <= 8; i++) begin
+          @(negedge clk);
+          if (i == 1) begin
+            taken_from = beats_taken;
+          end
+          if (dut.rst_n) begin
+            error($sformatf("cycle %0d: the slice's reset register is not asserted", i));
+          end
+          if (dec_ready) begin
+            error($sformatf("cycle %0d of the reset: dec_ready is 1", i));
+          end
+          if (i == 8) begin
+            core_rst_n = 1'b1;
+          end
+        end
+        @(negedge clk);
+        if (!dut.rst_n) begin
+          error("first cycle after the reset: the slice's reset register is still asserted");
+        end
+        if (!dec_ready) begin
+          error("first cycle after the reset: dec_ready is 0");
+        end
+        credit_hold = 1'b0;
+        credit_pending = 0;
+        outstanding = 0;
+        odd_expected = 1'b0;
+        verdicts.delete();
+      end
+    join
+    dec_valid = 1'b0;
+    repeat (20) @(negedge clk);
+
+    // Count every beat handed over from cycle 1 on
+    if (reset_beats != reset_beats_before) begin
+      error($sformatf("%0d beats handed over while the slice's reset register was asserted", reset_beats - reset_beats_before));
+    end
+    cfg_get(4'd8, dropped);
+    if (dropped != 32'(beats_taken - taken_from)) begin
+      error($sformatf("DROPPED reads %0d after the reset, but %0d beats were handed over from cycle 1 on", dropped, beats_taken - taken_from));
+    end
+    $display("  %0d beats handed over from cycle 1 on, DROPPED %0d", beats_taken - taken_from, dropped);
+    expect_register(4'd9, 32'h0000_0000, "ERRORS");
+    expect_register(4'd10, 32'h0000_0000, "ARMED");
+    expect_register(4'd11, 32'h0000_000F, "PAGES");
+
+    // Run a TB after the reset
+    foreach (generation[i]) begin
+      generation[i] = 0;
+    end
+    t = new(2, 32'hD300_0000, 6, 500, 32, 1'b0, 83);
+    build(t, 1'b0);
+    arm(t);
+    closed_before = closes[t.ctx];
+    send_tb(t);
+    expect_verdict(t, 1'b1, 1'b0, 0);
+    expect_memory(t, closed_before);
+    settle();
+    finish_test("reset_ready");
+  endtask
+
   // Measure the input rate of back-to-back TBs of four contexts
   task automatic rate_run(int bytes, int beats, int cbs, output int cycles, output int sent);
     transport_block t [4];
@@ -1344,6 +1435,7 @@ module tb_slice;
     if (only == "" || only == "latency") test_latency();
     if (only == "" || only == "rate") test_rate();
     if (only == "" || only == "reset") test_reset();
+    if (only == "" || only == "reset_ready") test_reset_ready();
     $display("largest verdict latency without contention %0d cycles from the last beat's transfer", max_latency);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -1074,6 +1074,9 @@
       @(negedge core_clk);
       check(!dut.core_rst_local, $sformatf("cycle %0d: the top's reset register is asserted", i));
       check(!axi_bready, $sformatf("cycle %0d of the reset: axi_bready is 0 (%0d)", i, axi_bready));
+      if (i >= 2) begin
+        check(!axi_awvalid && !axi_wvalid && !desc_valid, $sformatf("cycle %0d of the reset: axi_awvalid, axi_wvalid and desc_valid are 0", i));
+      end
       if (i == 8) begin
         core_rst_n <= 1'b1;
       end
