@@ -100,14 +100,15 @@ set_case_analysis 0 [get_pins {u_slice*/rd_ctx[3] u_slice*/vd_ctx[3]}]
 set_case_analysis 0 $tied_rdata
 
 # Register port crossing
-# Bound reg_clk to core_clk paths to one core_clk period. They are the request into its
-# two-stage synchronizer and the registered direction, address and write data, which hold
-# from before the request rises until the next access, so core_clk takes them two cycles
-# after the request.
+# Bound reg_clk to core_clk paths to 1000 ps. They are the request into its two-stage
+# synchronizer and the direction, address and write data, which load at the reg_clk edge at
+# which the request rises and hold until the next access. core_clk takes them at least two
+# core_clk cycles (20000 ps) after the request arrives, so they have settled by then.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Bound core_clk to reg_clk paths to one core_clk period. They are the acknowledge into
-# its two-stage synchronizer and the read data, which changes only with the acknowledge's
-# rise, so reg_clk takes it two cycles after it settles.
+# Bound core_clk to reg_clk paths to 1000 ps. They are the acknowledge into its two-stage
+# synchronizer and the read data, which loads only as the acknowledge rises. The acknowledge
+# stays high, through a core_clk reset too, until the request falls, and reg_clk takes the
+# read data two reg_clk cycles (20000 ps) after its synchronizer first sees the acknowledge.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Drop hold from reg_clk to core_clk, since the clocks are asynchronous and the
 # synchronizers and the handshake order these transfers.

@@ -283,11 +283,12 @@ zero, and clears every register of the ``core_clk`` domain. Beats, bursts
 and descriptors in flight are lost. While it lasts, ``decN_ready``,
 ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and ``desc_valid`` are 0,
 and no acknowledge is generated. An access whose acknowledge was generated
-just before the reset took effect completes and returns its data. A
-register access that is in flight while the reset is asserted is
-acknowledged after it ends, takes effect at most once, and returns zero if
-it is a read. An access that starts after the reset ends is performed as
-usual.
+before the reset took effect completes and returns its data. Its acknowledge
+is held until ``csr_req`` falls, so ``csr_ack`` can rise for it while the
+reset lasts. An access that is in flight without an acknowledge when the
+reset is asserted, or that starts while it lasts, is acknowledged after the
+reset ends, takes effect at most once, and returns zero if it is a read. An
+access that starts after the reset ends is performed as usual.
 
 A reset of ``reg_clk`` alone clears the register port front end. While it
 lasts ``csr_ack`` is 0 and requests are ignored. An access that is in flight

@@ -110,7 +110,7 @@ reason = "register port acknowledge, a core_clk register, synchronized into reg_
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.req_write", "u_reg_port.req_addr*", "u_reg_port.req_wdata*"]
-reason = "registered by reg_clk before the request rises and held until the next access; core_clk takes them only once the synchronized request is seen"
+reason = "loaded by reg_clk at the edge at which the request rises and held until the next access; core_clk takes them only once the synchronized request is seen, at least two core_clk cycles (2000 ps) after the request arrives, and the max-delay bound of 1000 ps settles them before that"
 
 # The functional SDC leaves the scan inputs out of setup, so the check takes them as asynchronous
 [[crossing]]
@@ -122,7 +122,7 @@ reason = "scan inputs, which reach only the first SI pin of each slice chain; sc
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.ack_rdata*"]
-reason = "changes only as the acknowledge rises and is held until the next access; reg_clk takes it only once the synchronized acknowledge is seen"
+reason = "loads only as the acknowledge rises and has no reset; the acknowledge stays high, through a core_clk reset too, until the synchronized request falls, so the word holds until reg_clk takes it, two reg_clk cycles (8000 ps) after the synchronizer first sees the acknowledge and well after the max-delay bound of 1000 ps"
 
 [[inserted]]
 hold = { scan_en = 0 }

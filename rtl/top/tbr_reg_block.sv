@@ -193,7 +193,8 @@ module tbr_reg_block
     slice_rdata <= cfg_rdata[acc_addr[4:3]];
   end
 
-  // A request that is high during a reset is acknowledged afterwards without effect
+  // A request that is high during a reset and not yet acknowledged is acknowledged afterwards
+  // without effect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_fell <= !req_sync;
@@ -204,8 +205,9 @@ module tbr_reg_block
     end
   end
 
-  // Read data of the acknowledge. It has no reset, so that it stays stable
-  // while an acknowledge raised just before a core reset crosses to reg_clk.
+  // Read data of the acknowledge
+  // It loads only as the acknowledge rises and has no reset, so that it stays stable until the
+  // register port has taken it, even across a core reset.
   always_ff @(posedge clk) begin
     if (rst_n && (state == S_IDLE) && req_sync && !req_fell) begin
       ack_rdata <= '0;
@@ -215,10 +217,13 @@ module tbr_reg_block
   end
 
   // Access sequencer and handshake
+  // A core reset keeps a raised acknowledge, and the state that waits for the request to fall,
+  // until the request falls. The register port may already have seen the acknowledge, and a
+  // second one after the reset would replace the read data that it is about to take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= S_IDLE;
-      ack <= 1'b0;
+      state <= (ack && req_sync) ? S_ACK : S_IDLE;
+      ack <= ack && req_sync;
       acc_write <= 1'b0;
       acc_addr <= '0;
       acc_wdata <= '0;
