@@ -12,9 +12,18 @@ module tbr_top_unit_tb;
 
   always #0.5 core_clk = !core_clk;
 
+  // Stretch one high phase of reg_clk by reg_clk_delay, to move it against core_clk
+  real reg_clk_delay = 0.0;
+
   initial begin
+    real stretch;
     #0.37;
-    forever #2.0 reg_clk = !reg_clk;
+    forever begin
+      #2.0 reg_clk = 1'b1;
+      stretch = reg_clk_delay;
+      reg_clk_delay = 0.0;
+      #(2.0 + stretch) reg_clk = 1'b0;
+    end
   end
 
   // Ports
@@ -711,6 +720,7 @@ module tbr_top_unit_tb;
       "port_reset": test_port_reset();
       "queue_hold": test_queue_hold();
       "bready_reset": test_bready_reset();
+      "ack_reset":  test_ack_reset();
       default:      check(0, {"unknown test ", test});
     endcase
     check(model_errors == 0, "no errors inside the slice models");

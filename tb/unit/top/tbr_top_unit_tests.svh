@@ -1121,4 +1121,102 @@
     check_all_data();
     check(missing_bytes(arms[0]) == 0, "TB after the core reset complete in memory");
     check(!dut.u_axi_resp.b_valid_q && dut.u_axi_resp.wptr == dut.u_axi_resp.rptr, "every burst after the reset answered");
+  // Rises of the core-side acknowledge
+  int core_ack_rises = 0;
+  logic core_ack_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (dut.u_reg_block.ack && !core_ack_before) begin
+      core_ack_rises++;
+    end
+    core_ack_before = dut.u_reg_block.ack;
+  end
+
+  // Read acknowledged 1 to 4 cycles before a core reset, at 16 phases of reg_clk
+  task automatic test_ack_reset();
+    int rises_before;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string line;
+    realtime edge_at;
+
+    for (int phase = 0; phase < 16; phase++) begin
+      // Move reg_clk a quarter of a core_clk cycle later
+      if (phase != 0) begin
+        reg_clk_delay = 0.25;
+        repeat (2) @(posedge reg_clk);
+      end
+      @(posedge reg_clk);
+      edge_at = $realtime;
+      line = "";
+
+      for (int delay = 1; delay <= 4; delay++) begin
+        logic [31:0] rdata;
+        bit acked;
+        int waited;
+
+        // Start a read of ID
+        @(posedge reg_clk);
+        csr_write <= 1'b0;
+        csr_addr <= 8'h00;
+        csr_wdata <= '0;
+        csr_req <= 1'b1;
+        rises_before = core_ack_rises;
+        acked = 0;
+        rdata = '0;
+
+        fork
+          // Reset the core domain delay cycles after its acknowledge
+          begin
+            int polls;
+            polls = 0;
+            do begin
+              @(negedge core_clk);
+              polls++;
+            end while (!dut.u_reg_block.ack && polls < 400);
+            repeat (delay) @(posedge core_clk);
+            core_rst_n <= 1'b0;
+            repeat (4) @(posedge core_clk);
+            core_rst_n <= 1'b1;
+          end
+
+          // Take the read data as csr_ack rises
+          begin
+            waited = 0;
+            do begin
+              @(negedge reg_clk);
+              waited++;
+            end while (!csr_ack && waited < 400);
+            acked = csr_ack;
+            rdata = csr_rdata;
+          end
+        join
+
+        check(acked, $sformatf("phase %0d delay %0d: read acknowledged", phase, delay));
+        check(rdata == 32'h5442_5201, $sformatf("phase %0d delay %0d: read data %h at the acknowledge", phase, delay, rdata));
+        line = {line, $sformatf(" %h", rdata)};
+
+        // Finish the handshake
+        csr_req <= 1'b0;
+        waited = 0;
+        while (csr_ack && waited < 400) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+        check(!csr_ack, $sformatf("phase %0d delay %0d: acknowledge falls", phase, delay));
+        wait_cycles(20);
+        check(core_ack_rises == rises_before + 1, $sformatf("phase %0d delay %0d: one core acknowledge for the read (%0d)",
+                                                             phase, delay, core_ack_rises - rises_before));
+
+        // Check the next accesses
+        expected = {8'hA5, 8'(phase), 8'(delay), 8'h5A};
+        csr_write32(8'h01, expected);
+        csr_read32(8'h01, value);
+        check(value == expected, $sformatf("phase %0d delay %0d: write and read after the reset (%h)", phase, delay, value));
+        csr_read32(8'h00, value);
+        check(value == 32'h5442_5201, $sformatf("phase %0d delay %0d: ID read after the reset (%h)", phase, delay, value));
+      end
+
+      $display("phase %0d, reg_clk %0.2f ns later (rising at %0.2f ns): read data for delays 1 to 4:%s", phase, 0.25 * phase, edge_at, line);
+    end
   endtask
