@@ -230,11 +230,15 @@ The register port front end runs on ``reg_clk`` at the west end of the north
 strip. It crosses into ``core_clk`` with the four-phase handshake of the
 interface document, section Register port. ``csr_req`` is synchronized into
 ``core_clk`` by a two-flop synchronizer, and the acknowledge is synchronized
-back the same way, both through ``tbr_sync2``. Address and write data are not
-synchronized, because the requester holds them stable for the whole
-handshake. Their paths are bounded by a maximum delay in the constraints.
-The read data is captured in a ``reg_clk`` register that drives
-``csr_rdata`` while ``csr_ack`` is 1.
+back the same way, both through ``tbr_sync2``. The front end registers the
+address and write data at the ``reg_clk`` edge at which its request rises
+and holds them until the next access. They are not synchronized, because
+``core_clk`` reads them only after the synchronized request, at least two
+``core_clk`` cycles later, and the constraints bound their paths to less
+than that. The register block loads its read data as its acknowledge rises
+and holds both, through a ``core_clk`` reset too, until the synchronized
+request falls. The read data is captured in a ``reg_clk`` register that
+drives ``csr_rdata`` while ``csr_ack`` is 1.
 
 Register block and cfg bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
