@@ -5,6 +5,7 @@ BENCH_RUNS := workload basic retransmission latency axi_stall abort short credit
 	core_reset reg_reset random
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.0
+BENCH_BUILD_JOBS ?= 4
 
 # RTL from the design description, or from the source tree until that exists
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tbr_top.json"))["files"]))' 2>/dev/null)
@@ -22,7 +23,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) mk/sim.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module tbr_tb \
+	verilator --binary --timing -j $(BENCH_BUILD_JOBS) -Wno-fatal --top-module tbr_tb \
 		-Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -47,3 +48,4 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+

@@ -183,6 +183,9 @@ module tbr_tb;
   bit w_hold = 0;
   bit b_hold = 0;
   bit credit_hold = 0;
+  int workload_cbs = 8;
+  int warmup_cycles = 4000;
+  int window_cycles = 0;
 
   // bench state
   longint cycle = 0;
@@ -657,6 +660,8 @@ module tbr_tb;
   endtask
 
   // memory after a data descriptor
+  longint bytes_checked = 0;
+
   function automatic void check_memory(tbr_block tb);
     bit [31:0] a;
     int missing;
@@ -683,6 +688,7 @@ module tbr_tb;
     if (missing + wrong > 0)
       bench_error($sformatf("memory of %s after its data descriptor: %0d bytes missing, %0d wrong, first %s",
                             tb.describe(), missing, wrong, first));
+    bytes_checked += tb.total_bytes();
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1071,6 +1077,8 @@ module tbr_tb;
       next_addr += 32'h0001_0000;
     if (rng_percent(50))
       next_addr += 32'h0010_0000;
+    if (next_addr < addr)
+      bench_fail_now("TB addresses ran past the end of the 32-bit space");
     return addr;
   endfunction
 
@@ -1311,6 +1319,18 @@ module tbr_tb;
   int agents_active = 0;
   int group_size = 1;
 
+  // open-ended feed of the sustained measurement
+  bit feed_open = 0;
+  longint feed_until = -1;
+
+  function automatic void top_up_jobs(int s);
+    if (!feed_open || job_q[s].size() > 0)
+      return;
+    if (feed_until >= 0 && cycle >= feed_until)
+      return;
+    job_q[s].push_back(new_tb(s, workload_cbs, 1053, 66, 0));
+  endfunction
+
   // Arguments reach a forked process through these, under a lock, because Verilator
   // gives every process of a fork in a loop the same copy of the fork's locals.
   bit fork_busy = 0;
@@ -1362,6 +1382,7 @@ module tbr_tb;
     tbr_txn txns[$];
     int c;
     fork_taken = 1;
+    top_up_jobs(s);
     while (job_q[s].size() > 0) begin
       group = new;
       txns.delete();
@@ -1382,6 +1403,7 @@ module tbr_tb;
         retry_group(fork_slice, fork_group);
       join_none
       fork_release();
+      top_up_jobs(s);
     end
     agents_active--;
   endtask
@@ -1553,14 +1575,30 @@ module tbr_tb;
   // --------------------------------------------------------------------------
   // Runs
 
+  // close the open-ended feed once the window after the warm-up is sure to be covered
+  task automatic close_feed();
+    longint first;
+    for (int s = 0; s < NUM_SLICES; s++)
+      while (beat_cycles[s].size() == 0)
+        @(posedge core_clk);
+    first = 0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (beat_cycles[s][0] > first)
+        first = beat_cycles[s][0];
+    feed_until = first + warmup_cycles + window_cycles + 200;
+    note($sformatf("[%0d] every stream has started, new TBs until cycle %0d", cycle, feed_until));
+  endtask
+
   // sustained load: largest CBs on every stream, contexts armed ahead
   task automatic test_workload();
     tbr_block tb;
     longint window_start;
     longint window_end;
+    longint window_least;
     longint lowest;
     longint count;
     longint dry;
+    longint bytes_sent;
     int tbs_per_slice;
     tbs_per_slice = 12;
 
@@ -1571,25 +1609,54 @@ module tbr_tb;
     credit_delay_min = 1;
     credit_delay_max = 2;
     record_beat_cycles = 1;
-    for (int n = 0; n < tbs_per_slice; n++)
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        tb = new_tb(s, 8, 1053, 66, 0);
-        job_q[s].push_back(tb);
-      end
+    if (workload_cbs < 2 || workload_cbs > 255)
+      bench_fail_now($sformatf("+workload_cbs=%0d outside 2 to 255", workload_cbs));
+
+    // With a window given, feed TBs until it is covered, because a fixed list sized for it
+    // would leave the window short whenever the design runs faster than planned.
+    if (window_cycles > 0) begin
+      note($sformatf("[%0d] workload: %0d CBs per TB, warm-up %0d cycles, window of at least %0d cycles",
+                     cycle, workload_cbs, warmup_cycles, window_cycles));
+      feed_open = 1;
+      fork
+        close_feed();
+      join_none
+    end
+    else begin
+      for (int n = 0; n < tbs_per_slice; n++)
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          tb = new_tb(s, workload_cbs, 1053, 66, 0);
+          job_q[s].push_back(tb);
+        end
+    end
     run_agents();
     wait_quiet(20000);
+
+    // every TB passed at its first transmission, and all its bytes were compared with memory
+    bytes_sent = 0;
+    foreach (all_tbs[i])
+      bytes_sent += all_tbs[i].total_bytes();
+    note($sformatf("[%0d] %0d TBs sent, %0d of their %0d bytes compared with memory", cycle, tb_count,
+                   bytes_checked, bytes_sent));
+    if (verdicts_seen != tb_count || data_seen != tb_count)
+      bench_error($sformatf("%0d TBs gave %0d verdicts and %0d data descriptors", tb_count,
+                            verdicts_seen, data_seen));
+    if (bytes_checked != bytes_sent)
+      bench_error($sformatf("%0d of %0d bytes compared with memory", bytes_checked, bytes_sent));
 
     // steady state: every ring has had time to fill, and no stream has run dry
     window_start = 0;
     window_end = cycle;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (beat_cycles[s][0] + 4000 > window_start)
-        window_start = beat_cycles[s][0] + 4000;
+      if (beat_cycles[s][0] + warmup_cycles > window_start)
+        window_start = beat_cycles[s][0] + warmup_cycles;
       if (beat_cycles[s][beat_cycles[s].size() - 1] - 200 < window_end)
         window_end = beat_cycles[s][beat_cycles[s].size() - 1] - 200;
     end
-    if (window_end - window_start < 2000)
-      bench_error($sformatf("steady-state window %0d to %0d too short", window_start, window_end));
+    window_least = (window_cycles > 0) ? window_cycles : 2000;
+    if (window_end - window_start < window_least)
+      bench_fail_now($sformatf("steady-state window %0d to %0d shorter than %0d cycles", window_start,
+                               window_end, window_least));
     lowest = -1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       count = 0;
@@ -1600,8 +1667,9 @@ module tbr_tb;
       foreach (dry_cycles[s][i])
         if (dry_cycles[s][i] >= window_start && dry_cycles[s][i] < window_end)
           dry++;
-      note($sformatf("[%0d] slice %0d accepted %0d beats in cycles %0d to %0d, with no beat to offer in %0d of them",
-                     cycle, s, count, window_start, window_end, dry));
+      note($sformatf("[%0d] slice %0d accepted %0d beats in cycles %0d to %0d, %0.1f per 1000 cycles, with no beat to offer in %0d of them",
+                     cycle, s, count, window_start, window_end,
+                     real'(count) * 1000.0 / real'(window_end - window_start), dry));
 
       // the figure must measure the design, not a stream that the bench left empty
       if (dry * 100 > window_end - window_start)
@@ -3057,6 +3125,9 @@ module tbr_tb;
     int unsigned mixed_seed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("workload_cbs=%d", workload_cbs));
+    void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     mixed_seed = seed;
     for (int i = 0; i < test_name.len(); i++)
       mixed_seed = mixed_seed * 31 + int'(test_name[i]);
@@ -3076,7 +3147,7 @@ module tbr_tb;
 
     // settings that the start-up needs
     case (test_name)
-      "workload": max_cycles = 40000;
+      "workload": max_cycles = (window_cycles > 0) ? warmup_cycles + window_cycles + 60000 : 40000;
       "latency": max_cycles = 100000;
       "credits": sink_depth = 2;
       "errors": max_cycles = 120000;
