@@ -17,7 +17,7 @@ BENCH_MODELS := $(filter-out $(BENCH_RTL),$(wildcard models/*.sv))
 BENCH_FILES := tb/tbr_ref_pkg.sv tb/tbr_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/Vtbr_tb
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build sustained
 
 bench-build: $(BENCH_BIN)
 
@@ -49,3 +49,14 @@ bench: $(BENCH_BIN)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Sustained rate over a window long beside what a ring holds, at several seeds. It stays out of
+# make test, because each seed simulates about ten times the cycles of the workload run.
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+SUSTAINED_WINDOW ?= 120000
+SUSTAINED_WARMUP ?= 4000
+SUSTAINED_CBS ?= 16
+SUSTAINED_JOBS ?= 2
+
+sustained: $(BENCH_BIN)
+	python3 scripts/sustained_rate.py --bench $(BENCH_BIN) --out $(BENCH_DIR)/sustained --seeds $(SEEDS) \
+		--window $(SUSTAINED_WINDOW) --warmup $(SUSTAINED_WARMUP) --cbs $(SUSTAINED_CBS) --jobs $(SUSTAINED_JOBS)
