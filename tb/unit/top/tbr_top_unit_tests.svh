@@ -1121,6 +1121,8 @@
     check_all_data();
     check(missing_bytes(arms[0]) == 0, "TB after the core reset complete in memory");
     check(!dut.u_axi_resp.b_valid_q && dut.u_axi_resp.wptr == dut.u_axi_resp.rptr, "every burst after the reset answered");
+  endtask
+
   // Rises of the core-side acknowledge
   int core_ack_rises = 0;
   logic core_ack_before = 1'b0;
