@@ -301,9 +301,27 @@ bursts. A burst ends at ``rd_end`` or at a 512-byte boundary, so it has at
 most 16 beats. Beats wait in the two 64x256 staging SRAMs (``fakeram7_64x256``).
 They are striped by beat index, so a staged burst reads the two SRAMs
 alternately and each SRAM has a write slot every other cycle. Every slice
-writes both SRAMs, and each slice owns 32 beats of the 128. A read takes its
-SRAM first and a write takes the other one. A write displaces a read only
-for a slice whose beat buffer is nearly full.
+writes both SRAMs, and each slice has a share of 32 beats of the 128.
+
+A completed beat waits for its SRAM in one of the slice's two beat buffers
+for that SRAM, and nothing holds the slice's readout back while both are
+full. The slice's seventh word after a beat is the even word of its
+second-next beat for the same SRAM, which loads over the first beat's
+buffer, because every beat is an even word then an odd word and consecutive
+beats go to different SRAMs. A write in the cycle in which that word loads
+is still in time, since the SRAM takes the beat at the same clock edge.
+
+Each SRAM therefore has one owner slice a cycle, slice (t + 2x) mod 4 for
+SRAM x, where t is a free-running 2-bit count, so each slice owns each SRAM
+once every four cycles. The gather samples each slice's write requests at
+every word that the slice sends. The owner writes first when its request
+for that SRAM was up at each of its last three words. A beat that its owner
+passes over has then been followed by at most three words, and at most three
+more can arrive before the owner's next turn, so the beat is written in
+time. Without the owner's write, a slice with both buffers full writes
+first, then the read takes its SRAM, then the other waiting slices write,
+round robin, those whose requests were up at their last three words first.
+A read's second beat takes the other SRAM only when no write does.
 
 Each slice's part of the gather keeps one burst record (address, length,
 context, last flag and byte range) for every beat of its 32-beat share.

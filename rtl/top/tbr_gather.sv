@@ -36,6 +36,7 @@ module tbr_gather (
 );
 
   localparam int HALF = 3;
+  localparam int AGE = 3;
 
   logic [3:0][1:0]     wr_req;
   logic [3:0][1:0]     wr_urgent;
@@ -43,12 +44,14 @@ module tbr_gather (
   logic [3:0][1:0][255:0] wr_beats;
   logic [3:0][1:0]     wr_grant;
   logic                read_want;
-  logic                urgent_write;
+  logic                read_displaced;
   logic [3:0][4:0]     read_slot;
   logic [3:0][1:0]     read_beats;
   logic [3:0][5:0]     staged;
 
   logic [1:0][1:0]     rr_ptr;
+  logic [1:0]          turn;
+  logic [3:0][1:0][AGE-1:0] req_history;
   logic [1:0]          write_go;
   logic [1:0][1:0]     write_slice;
 
@@ -136,28 +139,69 @@ module tbr_gather (
     );
   end
 
-  // The read takes its SRAM first, and a write takes the other one. A write
-  // displaces the read only for a slice whose beat buffer is nearly full.
+  // Each SRAM has one owner slice a cycle, each slice in turn, which writes
+  // ahead of the read. Nothing holds the read bus back while a slice's two
+  // beat buffers of one parity are full, and the slice's seventh word after a
+  // beat is the even word that loads over it. The owner goes first once its
+  // request was up at each of its last three words, so a beat passed over has
+  // seen at most three words and can see three more before the next turn.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 2'd1;
+    end
+  end
+
+  // Sample the write requests at each word on the read bus. No reset is
+  // needed, because a stale sample can only bring a write forward.
+  for (genvar s = 0; s < 4; s++) begin : g_history
+    logic history_clk;
+
+    tbr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      for (int x = 0; x < 2; x++) begin
+        req_history[s][x] <= AGE'({req_history[s][x], wr_req[s][x]});
+      end
+    end
+  end
+
+  // Without the owner's write, urgent writes go first, then the read, then the
+  // other writes. The read takes its SRAM first and a write takes the other one.
   assign read_want = wo_valid && (w_credit[first_sram] != 2'd0);
 
   always_comb begin
     write_go = '0;
     write_slice = '0;
     wr_grant = '0;
-    urgent_write = 1'b0;
+    read_displaced = 1'b0;
     for (int x = 0; x < 2; x++) begin
       logic [3:0] pool;
       logic [3:0] urgent;
+      logic [3:0] owned;
+      logic [3:0] aged;
       logic       read_here;
       read_here = read_want && (first_sram == x[0]);
+      owned = 4'b0001 << (turn + 2'(2 * x));
       for (int s = 0; s < 4; s++) begin
         pool[s] = wr_req[s][x];
         urgent[s] = wr_urgent[s][x];
+        aged[s] = wr_req[s][x] && (&req_history[s][x]);
       end
-      if (|urgent) begin
+      if (|(owned & aged)) begin
+        pool = owned;
+      end else if (|urgent) begin
         pool = urgent;
       end else if (read_here) begin
         pool = '0;
+      end else if (|(aged & pool)) begin
+        pool = aged;
       end
       for (int i = 3; i >= 0; i--) begin
         if (pool[2'(rr_ptr[x] + 2'(i))]) begin
@@ -168,7 +212,7 @@ module tbr_gather (
       if (write_go[x]) begin
         wr_grant[write_slice[x]][x] = 1'b1;
         if (read_here) begin
-          urgent_write = 1'b1;
+          read_displaced = 1'b1;
         end
       end
     end
@@ -192,7 +236,7 @@ module tbr_gather (
   assign first_sram = first_slot[0];
   assign first_is_last = (beat_index == wo_len);
   assign second_is_last = ((beat_index + 4'd1) == wo_len);
-  assign first_go = read_want && !urgent_write;
+  assign first_go = read_want && !read_displaced;
   assign second_go = first_go && !first_is_last && (w_credit[!first_sram] != 2'd0) && !write_go[!first_sram];
   assign wo_pop = first_go && (first_is_last || (second_go && second_is_last));
 
