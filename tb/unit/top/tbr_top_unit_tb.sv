@@ -471,6 +471,20 @@ module tbr_top_unit_tb;
     end
   end
 
+  // Cycles in which a slice has both beat buffers of one parity full
+  longint buffers_full_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (dut.u_gather.g_slice[0].u_slice.waiting[0] == 2'd2 || dut.u_gather.g_slice[0].u_slice.waiting[1] == 2'd2
+          || dut.u_gather.g_slice[1].u_slice.waiting[0] == 2'd2 || dut.u_gather.g_slice[1].u_slice.waiting[1] == 2'd2
+          || dut.u_gather.g_slice[2].u_slice.waiting[0] == 2'd2 || dut.u_gather.g_slice[2].u_slice.waiting[1] == 2'd2
+          || dut.u_gather.g_slice[3].u_slice.waiting[0] == 2'd2 || dut.u_gather.g_slice[3].u_slice.waiting[1] == 2'd2) begin
+        buffers_full_cycles++;
+      end
+    end
+  end
+
   // Read bus rules at the slice ports: pairs whole, runs not interleaved
   int  run_ctx[4];
   bit  run_is_open[4];
@@ -721,6 +735,7 @@ module tbr_top_unit_tb;
       "queue_hold": test_queue_hold();
       "bready_reset": test_bready_reset();
       "ack_reset":  test_ack_reset();
+      "beat_buffers": test_beat_buffers();
       default:      check(0, {"unknown test ", test});
     endcase
     check(model_errors == 0, "no errors inside the slice models");

@@ -1222,3 +1222,92 @@
       $display("phase %0d, reg_clk %0.2f ns later (rising at %0.2f ns): read data for delays 1 to 4:%s", phase, 0.25 * phase, edge_at, line);
     end
   endtask
+
+  // Four slices stream beats at one word a cycle into the gather in step, so
+  // that every slice's two beat buffers for one staging SRAM fill at once and
+  // its next beat for that SRAM arrives before a round-robin grant would come
+  task automatic test_beat_buffers();
+    localparam int BEATS = 64;
+    logic [31:0] result;
+    logic [31:0] base[4];
+    int start[4];
+    int tb_index[4];
+    longint w_before;
+
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    b_delay_max = 2;
+    word_random_gaps = 0;
+
+    // Start slices 1 and 2 a cycle later, since the read buses of slices 0 and 3
+    // have one more register stage, so that all words reach the gather together
+    start = '{0, 1, 1, 0};
+    for (int s = 0; s < 4; s++) begin
+      void'($value$plusargs($sformatf("start%0d=%%d", s), start[s]));
+    end
+
+    // Arm one TB of 2,048 bytes on each slice
+    for (int s = 0; s < 4; s++) begin
+      base[s] = 32'h7800_0000 + (32'(s) << 20);
+      arm_tb(s, 0, base[s], 2, BEATS * 16, 66, 8'(s), 1'b0, result);
+      check(result[0], $sformatf("arm of slice %0d for the beat buffer test accepted", s));
+      tb_index[s] = arms.size() - 1;
+    end
+
+    // Pass the verdicts ahead of the data, as the slice does for a final code block
+    @(negedge core_clk);
+    for (int s = 0; s < 4; s++) begin
+      verdict_t v;
+      v.ctx = 4'd0;
+      v.gen = arms[tb_index[s]].gen;
+      v.pass = 1'b1;
+      v.cbfail = 1'b0;
+      v.resume = 8'd0;
+      v.slot = 8'(s);
+      v.addr = base[s];
+      verdict_inject[s].push_back(v);
+    end
+    wait_cycles(20);
+
+    // Queue each slice's words at its own start cycle
+    $display("beat buffers: %0d beats from each slice, starts %0d %0d %0d %0d", BEATS, start[0], start[1], start[2], start[3]);
+    w_before = w_beats;
+    for (int t = 0; t <= 3; t++) begin
+      @(negedge core_clk);
+      for (int s = 0; s < 4; s++) begin
+        if (start[s] == t) begin
+          for (int b = 0; b < BEATS; b++) begin
+            for (int h = 0; h < 2; h++) begin
+              word_t w;
+              logic [31:0] a;
+              a = base[s] + 32'(b * 32 + h * 16);
+              w.addr = a[31:4];
+              w.ctx = 4'd0;
+              w.strb = 16'hFFFF;
+              for (int k = 0; k < 16; k++) begin
+                w.data[8*k +: 8] = pattern(a + 32'(k));
+              end
+              w.run_end = (b == BEATS - 1) && (h == 1);
+              w.last = w.run_end;
+              w.page = 0;
+              word_inject[s].push_back(w);
+            end
+          end
+        end
+      end
+    end
+
+    // Check every byte at W against the slice's pattern, in the AXI slave, and look for missing ones
+    wait_data(4, 20000);
+    $display("beat buffers: %0d W beats, both buffers of a parity full in %0d cycles, checking memory", w_beats - w_before, buffers_full_cycles);
+    check(buffers_full_cycles != 0, "a slice had both beat buffers of one parity full");
+    check(w_beats - w_before == 4 * BEATS, $sformatf("%0d W beats for %0d sent", w_beats - w_before, 4 * BEATS));
+    check_all_data();
+    check_all_verdicts(0);
+    for (int s = 0; s < 4; s++) begin
+      int missing;
+      missing = missing_bytes(arms[tb_index[s]]);
+      check(missing == 0, $sformatf("slice %0d TB complete in memory, %0d bytes missing or wrong", s, missing));
+    end
+    check_idle_gather();
+  endtask
