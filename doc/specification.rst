@@ -321,7 +321,10 @@ more can arrive before the owner's next turn, so the beat is written in
 time. Without the owner's write, a slice with both buffers full writes
 first, then the read takes its SRAM, then the other waiting slices write,
 round robin, those whose requests were up at their last three words first.
-A read's second beat takes the other SRAM only when no write does.
+A read's second beat takes the other SRAM only when no write does. Read
+beats land in a W buffer of four beats for each SRAM ahead of the W port
+register, so that reads can run ahead of the W channel through the cycles
+that the owners' writes take from them.
 
 Each slice's part of the gather keeps one burst record (address, length,
 context, last flag and byte range) for every beat of its 32-beat share.

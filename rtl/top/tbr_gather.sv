@@ -35,7 +35,8 @@ module tbr_gather (
   output logic              axi_wlast
 );
 
-  localparam int HALF = 3;
+  // Four beats for each SRAM let reads run ahead through the slots that owned writes take
+  localparam int HALF = 4;
   localparam int AGE = 3;
 
   logic [3:0][1:0]     wr_req;
@@ -91,11 +92,11 @@ module tbr_gather (
   logic [1:0][1:0]     buf_rptr;
   logic [1:0]          land;
   logic [1:0]          land_is_second;
-  logic [7:0]          order;
-  logic [2:0]          order_wptr;
-  logic [2:0]          order_rptr;
+  logic [15:0]         order;
+  logic [3:0]          order_wptr;
+  logic [3:0]          order_rptr;
   logic                out_half;
-  logic [1:0][1:0]     w_credit;
+  logic [1:0][2:0]     w_credit;
   logic [1:0]          w_fire_half;
   logic                w_fire;
   logic                head_valid;
@@ -174,7 +175,7 @@ module tbr_gather (
 
   // Without the owner's write, urgent writes go first, then the read, then the
   // other writes. The read takes its SRAM first and a write takes the other one.
-  assign read_want = wo_valid && (w_credit[first_sram] != 2'd0);
+  assign read_want = wo_valid && (w_credit[first_sram] != 3'd0);
 
   always_comb begin
     write_go = '0;
@@ -237,7 +238,7 @@ module tbr_gather (
   assign first_is_last = (beat_index == wo_len);
   assign second_is_last = ((beat_index + 4'd1) == wo_len);
   assign first_go = read_want && !read_displaced;
-  assign second_go = first_go && !first_is_last && (w_credit[!first_sram] != 2'd0) && !write_go[!first_sram];
+  assign second_go = first_go && !first_is_last && (w_credit[!first_sram] != 3'd0) && !write_go[!first_sram];
   assign wo_pop = first_go && (first_is_last || (second_go && second_is_last));
 
   always_comb begin
@@ -387,9 +388,9 @@ module tbr_gather (
     // Room in the half, counted when a read is issued
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        w_credit[h] <= 2'(HALF);
+        w_credit[h] <= 3'(HALF);
       end else begin
-        w_credit[h] <= w_credit[h] + 2'(w_fire_half[h]) - 2'(first_go && (first_sram == 1'(h))) - 2'(second_go && (first_sram != 1'(h)));
+        w_credit[h] <= w_credit[h] + 3'(w_fire_half[h]) - 3'(first_go && (first_sram == 1'(h))) - 3'(second_go && (first_sram != 1'(h)));
       end
     end
 
@@ -402,9 +403,9 @@ module tbr_gather (
       order_wptr <= '0;
       order_rptr <= '0;
     end else begin
-      order_wptr <= order_wptr + 3'(land_first) + 3'(land_second);
+      order_wptr <= order_wptr + 4'(land_first) + 4'(land_second);
       if (w_load) begin
-        order_rptr <= order_rptr + 3'd1;
+        order_rptr <= order_rptr + 4'd1;
       end
     end
   end
@@ -414,7 +415,7 @@ module tbr_gather (
       order[order_wptr] <= land_sram;
     end
     if (land_second) begin
-      order[order_wptr + 3'd1] <= !land_sram;
+      order[order_wptr + 4'd1] <= !land_sram;
     end
   end
 
