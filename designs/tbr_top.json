@@ -71,7 +71,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +workload_cbs=16 +window_cycles=120000",
       "+test=basic",
       "+test=retransmission",
       "+test=latency",

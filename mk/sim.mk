@@ -27,11 +27,12 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) mk/sim.mk
 		-Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
-# run each plusargs set; a run passes when its last bench line is BENCH PASS
+# Run each bench run with the plusargs that the design description gives it; a run passes when its
+# last bench line is BENCH PASS
 bench: $(BENCH_BIN)
 	@passed=0; failed=0; \
 	for run in $(if $(RUN),$(RUN),$(BENCH_RUNS)); do \
-		args="+test=$$run +seed=$(BENCH_SEED)"; \
+		args="$$(python3 -c 'import json, sys; runs = json.load(open("designs/tbr_top.json"))["bench"]["plusargs"]; print(next((r for r in runs if r.split()[0] == "+test=" + sys.argv[1]), "+test=" + sys.argv[1]))' $$run) +seed=$(BENCH_SEED)"; \
 		log=$(BENCH_DIR)/$$run.log; \
 		start=$$(date +%s%N); \
 		$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
@@ -50,7 +51,7 @@ bench: $(BENCH_BIN)
 	test $$failed -eq 0
 
 # Sustained rate over a window long beside what a ring holds, at several seeds. It stays out of
-# make test, because each seed simulates about ten times the cycles of the workload run.
+# make test, because it runs the workload run's long window once for each seed.
 SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 SUSTAINED_WINDOW ?= 120000
 SUSTAINED_WARMUP ?= 4000
