@@ -14,10 +14,10 @@ runs of the top-level bench (``make bench RUN=name``, twelve runs at seeds
 flow's checks. "(passes)" marks a run that passes on the current design.
 A finding that no run covers yet says so.
 
-All twelve bench runs pass at each of the three seeds. The ``workload`` run
-measures 490 beats per 1,000 cycles in sign-off's bench run and 486 to 492
-over seeds 1 to 5, so the goal of R4 is met at the default seed with no
-margin.
+All twelve bench runs pass at each of the three seeds. Over a window of
+120,000 cycles the ``workload`` run measures the slowest slice at 490.0 to
+492.0 beats per 1,000 cycles at seeds 1 to 12 (``make sustained``), so the
+goal of R4 is met with no margin.
 
 First review
 ------------
@@ -66,9 +66,15 @@ First review
      - high
      - The gather returns credits to each slice for the staging space that
        it frees. A slice's credit count is also its view of the staging
-       fill.
+       fill. Credits do not cover the gather's two beat buffers for each
+       staging SRAM, so each slice owns a write slot on each SRAM once every
+       four cycles, which writes a waiting beat before the slice's words can
+       overwrite it.
      - Bench run ``axi_stall`` (passes), with the AXI W channel stalled for
-       long stretches and every byte in memory checked.
+       long stretches and every byte in memory checked. Top unit test
+       ``beat_buffers`` (passes), four slices in step at a word a cycle with
+       every byte at W checked, which fails with a round-robin write grant
+       alone.
    * - R4
      - Staging SRAM bandwidth and mapping cannot reach 256 bits a cycle. With
        one SRAM per pair of slices, a burst read takes every cycle of that
@@ -81,9 +87,10 @@ First review
        register. After S3, almost every beat is staged, so at the sustained
        goal the SRAMs use about 98% of their slots (specification, section
        W-channel load).
-     - Bench run ``workload`` (passes): 490 beats per 1,000 cycles at the
-       default seed against the goal of 490, and 486 to 492 at seeds 1 to 8,
-       so the goal holds with no margin. Placed timing of the top of
+     - ``make sustained`` (passes): the slowest slice at 490.0 beats per
+       1,000 cycles at the worst of seeds 1 to 12 over a 120,000-cycle
+       window, against the goal of 490, on ``c0b2942``
+       (runs 2026-12-25-sustained-window). Placed timing of the top of
        ``22ca637``, read buses included, with ideal clocks: -13.6 ps, only on
        two scan outputs (runs 2026-12-21-top-strip-height). After the tree
        stage of ``ac85c11``, with propagated clocks and hold buffers:

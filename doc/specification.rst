@@ -840,11 +840,17 @@ SRAMs. The alternating reads of a burst leave one SRAM free for a write in
 every cycle, and the gather must have a beat for that SRAM in nearly every
 cycle.
 
-The bench's ``workload`` run measures the slowest slice at 490 beats per
-1,000 cycles at its default seed, and at 490, 490, 490, 486 and 492 at
-seeds 1 to 5, against the goal of 490. The W channel is about 99% busy, so
-the figure is set by how W is shared between the slices, and the goal is
-met with no margin.
+The sustained rate is measured over a window of at least 120,000 cycles,
+about eight times the beats that a slice's ring holds, because over a few
+thousand cycles a ring that fills or empties moves a slice's rate by several
+beats per 1,000. The bench's ``workload`` run does this with TBs of 16 CBs
+of 1,053 bytes on every stream and the memory ready in every cycle, after
+4,000 cycles of warm-up. ``make sustained`` repeats it at seeds 1 to 12. On
+commit ``c0b2942`` the slowest slice reads 490.0 beats per 1,000 cycles at
+the worst seed (seed 5) and 491.2 to 492.0 at the others
+(runs/2026-12-25-sustained-window.rst). The W channel is about 98% busy, so
+the figure is set by how W and the staging SRAMs are shared between the
+slices, and the goal is met with no margin.
 
 Queue depth
 ~~~~~~~~~~~
@@ -986,10 +992,9 @@ slice and 6.3% at the top.
 Status
 ------
 
-The RTL of both levels, the top-level testbench with its reference model, the
-unit benches and the Murphi models are written and pass. The sustained rate
-is below its goal at two of three seeds. Both levels are placed at full size with positive setup
-slack at SS and ideal clocks. The clock tree, hold repair, routing,
-extraction, the IR analysis, scan stitching and the sign-off run are not
-done yet. The review of the plan, with the run that now covers each finding,
-is in the design review document.
+The RTL of both levels, the testbenches with the reference model and the
+Murphi models are written and pass. Both levels are routed to GDS and have
+been through whole sign-off runs, and neither signs off yet. Each open item
+stands in the sign-off pending list with its figure and cause, and the
+review of the plan, with the run that now covers each finding, is in the
+design review document.

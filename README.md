@@ -39,8 +39,7 @@ commit. Commits `3a96b0e`, `cdf5e2b`, `7ca0462`, `6d23acd`, `210f843` and
 placed timing report and signoff's size check, and `62c369b` registers the
 AXI write response at the port for the placed top's worst path, each with
 its reason. The
-ports keep their protocol and the register map, and the bench passes at 490
-sustained beats per 1,000 cycles.
+ports keep their protocol and the register map.
 
 ## Targets and measured results
 
@@ -62,7 +61,7 @@ mutation checks of the top on commit `13c88a4` and of the slice on
 | core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: +2.4 ps in signoff's whole run on 10d6ed6 (+5.1 ps on a48087a and 2f1582a), -0.7 ps (one clock-gate enable) on the slice built again with the repair stage of 13c88a4; top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response (-146.8 ps with 546 endpoints on 6d09b59); flat timing across both levels -150.2 ps (runs/2026-12-24-top-repair-access.rst) | slice met in the main build; top open |
 | Hold at FF, 8 ps | slack >= 0 at sign-off | slice +3.6 ps in signoff's whole run on 10d6ed6 (+11.5 ps on a48087a and 2f1582a), both modes; top -2.7 ps (3 endpoints, u_reg_block.acc_addr[1] to op_addr[8]) in both modes on 13c88a4; flat timing across both levels -18.7 ps (168 endpoints, decoder inputs into the slices) (runs/2026-12-24-top-repair-access.rst) | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's sdc, constrained and exceptions checks pass on both routed levels (slice 10d6ed6, top 13c88a4); the crossings check passes on the slice, and on the top of 13c88a4 since the scan inputs' entry was added after its whole run (`--only crossings`) (runs/2026-12-24-top-repair-access.rst) | met |
-| Sustained input rate | >= 490 beats per 1,000 cycles | 490 at bench seed 1 on 347dd46 and in signoff's bench runs of both levels (210f843, 1663679); 486 to 492 at seeds 1 to 8 | met at the default seed, no margin |
+| Sustained input rate | >= 490 beats per 1,000 cycles | slowest slice 490.0 at the worst of seeds 1 to 12 (seed 5), each over at least 120,000 cycles (`make sustained` on c0b2942, runs/2026-12-25-sustained-window.rst) | met, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
 | Slice utilization | 46% routed | 43.6% on the routed slice of 10d6ed6 (`make layout-figures-slice`: 4,903 of 11,236 um2; 43.5% on a48087a) | open: 2.4 points under the plan, within the project check's band of 40 to 52% |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
@@ -96,6 +95,7 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 | `make test` | unit benches, signoff's lock, design, bench, mutation and coverage checks of both levels, the slice flow to placement, `signoff run --early` on both levels, the floorplan check |
 | `make unit` | unit benches of the packer, the slice and the top |
 | `make bench` | the top-level bench, every run (`RUN=name`, `BENCH_SEED=n`) |
+| `make sustained` | the workload run over a 120,000-cycle window at seeds 1 to 12, with the slowest slice at the worst seed (`SEEDS=...`, outside CI) |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make slice-place`, `make top-place` | each level from RTL to a placed database under `build/` |
 | `make slice-final`, `make top-final` | each level to its routed database, GDS and, for the slice, its views for the top |
