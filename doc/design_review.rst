@@ -74,7 +74,11 @@ First review
        long stretches and every byte in memory checked. Top unit test
        ``beat_buffers`` (passes), four slices in step at a word a cycle with
        every byte at W checked, which fails with a round-robin write grant
-       alone.
+       alone. A review of the owned slot, by reading and by a stand-alone
+       bench of the gather with slice models (1,204 runs of fixed and random
+       traffic, W and AW stalls, and resets of 2 to 8 cycles), found no
+       failing case. A reset of one cycle, shorter than the interface
+       allows, lets one stale word into the gather.
    * - R4
      - Staging SRAM bandwidth and mapping cannot reach 256 bits a cycle. With
        one SRAM per pair of slices, a burst read takes every cycle of that
