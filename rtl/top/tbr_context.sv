@@ -122,7 +122,11 @@ module tbr_context
   assign cmd_ctx_ok = (cmd_ctx < 4'(NC));
   assign cmd_k = KW'(cmd_slice) * KW'(NC) + KW'(cmd_ctx);
   assign cmd_state = cmd_ctx_ok ? state[cmd_k] : ST_IDLE;
-  assign cmd_pending = cmd_ctx_ok && pend[cmd_k];
+  // Hold a command while its context's done record waits for the queue
+  // The register block samples this a cycle before the command arrives, so a completion in that
+  // cycle counts too. Otherwise an arm could take the context while its record still waits and
+  // overwrite the queue index that the record carries.
+  assign cmd_pending = cmd_ctx_ok && (pend[cmd_k] || (comp_valid && comp_last && comp_ctx_ok && (comp_k == cmd_k)));
 
   // A context whose verdict descriptor still waits for a credit takes no arm,
   // so that each context has at most one verdict in the verdict FIFO

@@ -2,7 +2,7 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 OUT := $(ROOT)/build/unit/top
-TESTS := regs arm verdict burst traffic stalls throughput queue resets records retx_hold port_reset queue_hold bready_reset ack_reset beat_buffers
+TESTS := regs arm verdict burst traffic stalls throughput queue resets records retx_hold port_reset queue_hold bready_reset ack_reset beat_buffers arm_race
 
 RTL := $(ROOT)/rtl/tbr_pkg.sv \
        $(ROOT)/rtl/common/tbr_clock_gate.sv \

@@ -18,7 +18,7 @@ make -j2 -C "$root/tb/unit/top" all
 
 passed=0
 failed=0
-for test in regs arm verdict burst traffic stalls throughput queue resets records retx_hold port_reset queue_hold bready_reset ack_reset beat_buffers; do
+for test in regs arm verdict burst traffic stalls throughput queue resets records retx_hold port_reset queue_hold bready_reset ack_reset beat_buffers arm_race; do
   log=$out/$test.log
   if grep -q "^TEST $test PASS" "$log" 2>/dev/null; then
     passed=$((passed + 1))

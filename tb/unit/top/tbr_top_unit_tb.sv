@@ -736,6 +736,7 @@ module tbr_top_unit_tb;
       "bready_reset": test_bready_reset();
       "ack_reset":  test_ack_reset();
       "beat_buffers": test_beat_buffers();
+      "arm_race":   test_arm_race();
       default:      check(0, {"unknown test ", test});
     endcase
     check(model_errors == 0, "no errors inside the slice models");

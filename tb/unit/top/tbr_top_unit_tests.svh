@@ -1311,3 +1311,132 @@
     end
     check_idle_gather();
   endtask
+
+  // A new arm of a context whose done record the queue has not yet taken
+  // One-beat TBs of context 0 of every slice finish together. The done record of slice 3, the
+  // last one the top picks, waits behind the others. The arm of a new TB for slice 3 context 0
+  // is swept one core cycle at a time across the completion of its previous TB. Every trial
+  // must give five data descriptors in arm order, each with the generation and queue index of
+  // its arm.
+  bit race_trace = 0;
+
+  always @(posedge core_clk) begin
+    if (race_trace && core_rst_n) begin
+      if (dut.u_context.cmd_valid) $display("[%0d] context: command kind %0d slice %0d ctx %0d, accept %0d, reason %0d, pending %0d", cycle, dut.u_context.cmd_kind, dut.u_context.cmd_slice, dut.u_context.cmd_ctx, dut.u_context.cmd_accept, dut.u_context.cmd_reason, dut.u_context.cmd_pending);
+      if (dut.u_context.done_take) $display("[%0d] queue takes done record qidx %0d gen %0d", cycle, dut.u_context.done_qidx, dut.u_context.done_gen);
+      if (dut.u_queue.write_new) $display("[%0d] queue writes new entry %0d gen %0d", cycle, dut.u_queue.op_idx, dut.u_queue.op_gen);
+      if (dut.u_reg_block.state == dut.u_reg_block.S_CMD_WAIT) $display("[%0d] register block waits on the command, pending %0d", cycle, dut.u_reg_block.cmd_pending);
+    end
+  end
+
+  task automatic test_arm_race();
+    logic [31:0] result;
+    int first_offset;
+    int last_offset;
+    int arm_edge;
+    int stalled;
+    int accepted_early;
+    int rejected_early;
+    first_offset = 0;
+    last_offset = 16;
+    arm_edge = 6;
+    void'($value$plusargs("race_first=%d", first_offset));
+    void'($value$plusargs("race_last=%d", last_offset));
+    void'($value$plusargs("race_edge=%d", arm_edge));
+    race_trace = $test$plusargs("trace");
+    stalled = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+    accepted_early = 0;
+    rejected_early = 0;
+
+    for (int d = first_offset; d <= last_offset; d++) begin
+      longint ack_cycle;
+      tb_t r;
+
+      // Start each trial from a reset of both domains
+      // The slice model takes a beat only every two cycles, so the second pass ends the core
+      // reset one cycle later against reg_clk, to reach the other completion cycles.
+      reset_all();
+      if (phase == 1) begin
+        @(posedge reg_clk);
+        core_rst_n <= 1'b0;
+        wait_cycles(6);
+        core_rst_n <= 1'b1;
+        wait_cycles(10);
+      end
+      arms.delete();
+      data_seen.delete();
+      verdicts_seen.delete();
+      data_checked = 0;
+      for (int s = 0; s < 4; s++) begin
+        verdict_sent[s].delete();
+        vd_cycles[s].delete();
+      end
+
+      // Arm the four TBs that finish together
+      for (int s = 0; s < 4; s++) begin
+        arm_tb(s, 0, 32'h7A00_0000 + (32'(s) << 16), 1, 32, 2, 8'(s + 1), 1'b0, result);
+        check(result[0] && result[15:8] == 8'(s), $sformatf("arm of slice %0d context 0 accepted (%h)", s, result));
+      end
+      csr_write32(8'h01, 32'h7A40_0000);
+
+      // Send the TBs d cycles after a register clock edge, and write ARM a fixed number of
+      // register clock edges after it
+      @(posedge reg_clk);
+      fork
+        begin
+          wait_cycles(d);
+          for (int s = 0; s < 4; s++) send_tb_beats(s, 0, 1, 2);
+        end
+        begin
+          repeat (arm_edge - 1) @(posedge reg_clk);
+          csr_write32(8'h03, {8'd0, 8'd9, 7'd0, 1'b0, 4'd0, 2'd0, 2'd3});
+          ack_cycle = cycle;
+        end
+      join
+      csr_read32(8'h03, result);
+      for (int s = 0; s < 4; s++) wait_decoder_idle(s);
+
+      // Repeat an arm that met the previous TB before its completion
+      if (!result[0]) begin
+        rejected_early++;
+        check(result == 32'h2, $sformatf("offset %0d: an early arm is rejected with reason 1 (%h)", d, result));
+        wait_ctx_idle(3, 0);
+        arm_tb(3, 0, 32'h7A40_0000, 1, 32, 2, 8'd9, 1'b0, result);
+        check(result[0], $sformatf("offset %0d: the repeated arm is accepted (%h)", d, result));
+      end else begin
+        accepted_early++;
+        r.slice = 3;
+        r.ctx = 0;
+        r.gen = result[7:4];
+        r.slot = 8'd9;
+        r.qidx = result[15:8];
+        r.addr = 32'h7A40_0000;
+        r.aborted = 0;
+        r.werr = 0;
+        r.c = 1;
+        r.p = 32;
+        r.done = 0;
+        arms.push_back(r);
+        range_lo.push_back(r.addr);
+        range_hi.push_back(r.addr + 32);
+      end
+      check(result[15:8] == 8'd4 && result[7:4] == 4'd1, $sformatf("offset %0d: the new arm takes generation 1 and queue index 4 (%h)", d, result));
+      send_tb_beats(3, 0, 1, 2);
+      wait_decoder_idle(3);
+
+      // Every TB gives its data descriptor in arm order
+      wait_data(5, 3000);
+      $display("pass %0d offset %0d: ARM acknowledged at cycle %0d with result %h, %0d of 5 data descriptors", phase, d, ack_cycle, result, data_seen.size());
+      if (data_seen.size() < 5) begin
+        stalled++;
+      end
+      check_all_data();
+      check_all_verdicts(0);
+    end
+    $display("arm race pass %0d: %0d offsets, %0d arms accepted at the first try, %0d rejected as early", phase, last_offset - first_offset + 1, accepted_early, rejected_early);
+    check(accepted_early != 0 && rejected_early != 0, $sformatf("pass %0d: the sweep spans the completion of the previous TB", phase));
+    end
+    $display("arm race: %0d trials stalled the queue", stalled);
+    check(stalled == 0, "no trial stalls the queue");
+  endtask
