@@ -60,7 +60,7 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +workload_cbs=16 +window_cycles=120000",
       "+test=basic",
       "+test=retransmission",
       "+test=latency",
