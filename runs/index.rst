@@ -3,7 +3,7 @@ Runs
 
 Each row is a run of the flow that decided something. Times are UTC, on
 2026-12-20 up to the row at 20:39, on 2026-12-21 after it, on 2026-12-22
-from the row at 00:16, on 2026-12-23 from the row at 00:39, and on 2026-12-24 from the row at 00:31. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
+from the row at 00:16, on 2026-12-23 from the row at 00:39, on 2026-12-24 from the row at 00:31, and on 2026-12-25 from the row at 07:18. Slack is at SS 0.63 V 100 C for setup and FF for hold, with
 ideal clocks before the clock tree, 30 ps setup and 8 ps hold uncertainty and
 5% derates. Utilization is standard-cell area over the core less the macros
 (the specification's definition). Overflow is global routing's. DRC is the
@@ -297,6 +297,13 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             read back: output arcs up to 176 ps longer
 18:56  tbr_top    13c88a4  sign-off   -150.2    -1.166  -11.4      --        --     --      --only slack on the views of 5098a85:
                                                                                             output setup -122.1 ps, 89 hold misses
+07:18  tbr_slice  f1064f0  final      +1.3      0       +11.7      --        871    30,208  new layout, empty build; tree slew
+                                                                                            bound 60 ps, no pin over; repair
+                                                                                            from -16.3 ps (2026-12-25-new-layout)
+08:51  tbr_slice  f1064f0  glob. rt.  +1.1      0       +12.0      --        --     --      probe at 151.2 um tall, 16,942 um2,
+                                                                                            42.2% placed (2026-12-25-new-layout)
+08:55  tbr_slice  f1064f0  sign-off   +1.3      0       +11.7      --        --     30,203  SIGNOFF FAIL, --record: slew 78 pins,
+                                                                                            die area 17,517 um2, 869 markers
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
@@ -313,4 +320,5 @@ checkout of the commit named, with nothing carried over. Their worst top
 path runs from ``u_axi_write.order_rptr`` through the write grant into the
 odd staging SRAM's pins (2026-12-20-top-place-first). The bench and mutation
 runs are recorded in 2026-12-20-bench-finds, 2026-12-20-mutants and in
-the README.
+the README, and the sustained rate over a long window in
+2026-12-25-sustained-window.
