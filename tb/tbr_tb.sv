@@ -1873,6 +1873,8 @@ module tbr_tb;
     counterexample_rearm();
     wait_quiet(20000);
     check_idle_registers();
+    tb_crc_fail_on_wrapped_entry();
+    check_idle_registers();
     kept_pages_all_contexts();
     check_idle_registers();
     for (int held = 1; held <= 2; held++)
@@ -1880,6 +1882,44 @@ module tbr_tb;
     check_idle_registers();
     failed_beside_full_ring();
     check_idle_registers();
+  endtask
+
+  // Every CB passes and the TB CRC fails, with the last CB on slot entry 0 of its context,
+  // which is the entry that the readout starts from again after the verdict. The verdict must
+  // discard that CB's pass status with its page: the CB must never be drained to CB 0's place,
+  // and the full retransmission must pass. The last CB comes late, so that nothing else drains
+  // at the verdict.
+  task automatic tb_crc_fail_on_wrapped_entry();
+    tbr_block tbs[NUM_SLICES];
+    int cbs;
+    int c;
+    cbs = SLOTS_PER_CTX + 1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      tbs[s] = new_tb(s, cbs, 40 + s, 3, 0);
+      tbs[s].plan.push_back(make_error(0, ERR_PATTERN, 1 + s, 90 + s));
+      acquire_context(s, c);
+      tbs[s].ctx = c;
+      arm_new(tbs[s]);
+      expect_prediction(tbs[s].txns[0], 0, 0, 0, "TB CRC failure with the last CB on entry 0");
+      for (int j = 0; j < cbs - 1; j++)
+        push_cb(s, tbs[s].txns[0], j);
+      push_cb_part(s, tbs[s].txns[0], cbs - 1, cbs - 1, 0, tbs[s].beats, 1, 1, 60);
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tbs[s].txns[0], 2000, "TB CRC failure with the last CB on entry 0");
+    for (int s = 0; s < NUM_SLICES; s++)
+      expect_pages(s, 8'h0F, 20, "after a TB CRC failure discarded the last CB");
+
+    // the full retransmissions pass
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      arm_retransmission(tbs[s]);
+      expect_prediction(tbs[s].txns[1], 1, 0, 0, "retransmission after a TB CRC failure");
+      push_interleaved(s, '{tbs[s].txns[1]});
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tbs[s].txns[1], 2000, "retransmission after a TB CRC failure");
+    wait_quiet(20000);
+    note($sformatf("[%0d] TB CRC failure with the last CB on slot entry 0 done", cycle));
   endtask
 
   // With the W channel held, a base TB and the passed CBs ahead of a failed one take all but
