@@ -877,6 +877,26 @@ module tb_slice;
     finish_test("abort of a failed TB");
   endtask
 
+  // Check the cleared registers, then run one TB through the slice
+  task automatic run_after_reset(input int ctx, input logic [31:0] addr, input int seed);
+    transport_block t;
+    int closed_before;
+    expect_register(4'd9, 32'h0000_0000, "ERRORS");
+    expect_register(4'd10, 32'h0000_0000, "ARMED");
+    expect_register(4'd11, 32'h0000_000F, "PAGES");
+    foreach (generation[i]) begin
+      generation[i] = 0;
+    end
+    t = new(ctx, addr, 6, 500, 32, 1'b0, seed);
+    build(t, 1'b0);
+    arm(t);
+    closed_before = closes[t.ctx];
+    send_tb(t);
+    expect_verdict(t, 1'b1, 1'b0, 0);
+    expect_memory(t, closed_before);
+    settle();
+  endtask
+
   task automatic test_reset();
     transport_block t;
     int closed_before;
@@ -906,20 +926,7 @@ module tb_slice;
     @(negedge clk);
     core_rst_n = 1'b1;
     expect_register(4'd8, 32'h0000_0000, "DROPPED");
-    expect_register(4'd9, 32'h0000_0000, "ERRORS");
-    expect_register(4'd10, 32'h0000_0000, "ARMED");
-    expect_register(4'd11, 32'h0000_000F, "PAGES");
-    foreach (generation[i]) begin
-      generation[i] = 0;
-    end
-    t = new(4, 32'hD100_0000, 6, 500, 32, 1'b0, 81);
-    build(t, 1'b0);
-    arm(t);
-    closed_before = closes[t.ctx];
-    send_tb(t);
-    expect_verdict(t, 1'b1, 1'b0, 0);
-    expect_memory(t, closed_before);
-    settle();
+    run_after_reset(4, 32'hD100_0000, 81);
     finish_test("reset");
   endtask
 
@@ -987,22 +994,7 @@ module tb_slice;
       error($sformatf("DROPPED reads %0d after the reset, but %0d beats were handed over from cycle 1 on", dropped, beats_taken - taken_from));
     end
     $display("  %0d beats handed over from cycle 1 on, DROPPED %0d", beats_taken - taken_from, dropped);
-    expect_register(4'd9, 32'h0000_0000, "ERRORS");
-    expect_register(4'd10, 32'h0000_0000, "ARMED");
-    expect_register(4'd11, 32'h0000_000F, "PAGES");
-
-    // Run a TB after the reset
-    foreach (generation[i]) begin
-      generation[i] = 0;
-    end
-    t = new(2, 32'hD300_0000, 6, 500, 32, 1'b0, 83);
-    build(t, 1'b0);
-    arm(t);
-    closed_before = closes[t.ctx];
-    send_tb(t);
-    expect_verdict(t, 1'b1, 1'b0, 0);
-    expect_memory(t, closed_before);
-    settle();
+    run_after_reset(2, 32'hD300_0000, 83);
     finish_test("reset_ready");
   endtask
 
