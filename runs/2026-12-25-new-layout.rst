@@ -85,3 +85,39 @@ The project's own checks on this slice: ``make scan-shift-slice`` PASS
 (4 chains, 5,634 flops); ``make layout-figures-slice`` fails only on the IR
 split (1.212% against 0.75%), with 43.6% utilization, 7.8% SLVT and
 register skew 85.0 ps (insertion 279.6 to 364.6 ps).
+
+The top
+-------
+
+``make top-final`` on cores 0 to 9 (ten threads) ran the top of
+``b96b4f6`` on the new slice's views from 07:56 UTC. A first run, started
+at 07:27 on ``747f603``, was stopped in its tree stage when the arm race
+was mended, so that the layout would hold that mend. The stage summaries:
+
+.. code-block:: text
+
+   1_synth    50,370 cells (50,362 in signoff's size check, limit 72,000)
+   5_place    north strip utilization 35.6% (10846 um2 of cells over 34299 um2 less 3835 um2 of SRAMs)
+              worst max slack at slow: -109.0 ps   worst min slack at fast: -23.7 ps
+   7_cts      [INFO RSZ-0032] Inserted 10551 hold buffers.
+              worst max slack at slow: -143.4 ps   worst min slack at fast: -75.1 ps
+              pins over their slew limit: 44 (clock pins limited to 60 ps)
+   8_grt      Total          6565482       1430874           21.79%            17 /  6 / 6568
+              [INFO GRT-0018] Total wirelength: 981249 um
+              worst max slack at slow: -70.8 ps    worst min slack at fast: -26.2 ps
+
+After the tree the worst setup paths are the scan outputs in the
+functional mode (-143.4 ps, ``u_slice3`` to ``scan_out[16]``) and the read
+of the staging SRAMs (``u_axi_write.order_rptr[1]`` into the even SRAM,
+-50.6 ps). The 44 pins over their limit are data pins at 0.32 ns, so the
+clock pins meet the tree's 60 ps bound on placement parasitics.
+
+The first global route overflowed by 6,568, against 57 for the top of
+``13c88a4`` with the same 90 um gather channel. The congestion report lists
+horizontal overflow at x = 169 to 200 um, y = 189 to 228 um, over the west
+staging SRAM, on the nets of the gather's staging write data
+(``u_gather.ram_wdata``), its beat buffers and the W buffer's clock-gate
+enables. The gather now holds eight 256-bit W-buffer beats instead of six
+and the owned-slot logic, in the same channel. Detailed routing started at
+09:47 and was stopped at 09:52, because a route from that overflow had
+left over 15,000 violations on ``6d09b59``.
