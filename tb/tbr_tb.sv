@@ -1875,6 +1875,8 @@ module tbr_tb;
     check_idle_registers();
     tb_crc_fail_on_wrapped_entry();
     check_idle_registers();
+    cb_fail_on_context_0_entry_5();
+    check_idle_registers();
     kept_pages_all_contexts();
     check_idle_registers();
     for (int held = 1; held <= 2; held++)
@@ -1920,6 +1922,45 @@ module tbr_tb;
       wait_verdict_within(tbs[s].txns[1], 2000, "retransmission after a TB CRC failure");
     wait_quiet(20000);
     note($sformatf("[%0d] TB CRC failure with the last CB on slot entry 0 done", cycle));
+  endtask
+
+  // CB 5 of a TB on context 0 fails CRC24B, so that slot entry 5 of context 0, which is table
+  // slot 5 on every slice, holds a complete CB whose status must stay clear. The CBs after it
+  // come late, so the readout waits on that entry well before the verdict. The failed CB must
+  // never be drained, and the retransmission resumes at CB 5 and must pass.
+  task automatic cb_fail_on_context_0_entry_5();
+    tbr_block tbs[NUM_SLICES];
+    int cbs;
+    int fail_cb;
+    cbs = 8;
+    fail_cb = 5;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      wait_context_idle(s, 0);
+      ctx_known_idle[s][0] = 0;
+      tbs[s] = new_tb(s, cbs, 300 + s, 20, 0);
+      tbs[s].ctx = 0;
+      tbs[s].plan.push_back(make_error(0, ERR_FLIP, fail_cb, 500 + s));
+      arm_new(tbs[s]);
+      expect_prediction(tbs[s].txns[0], 0, fail_cb, 1, "CB 5 fails on context 0");
+      for (int j = 0; j <= fail_cb; j++)
+        push_cb(s, tbs[s].txns[0], j);
+      push_cb_part(s, tbs[s].txns[0], fail_cb + 1, fail_cb + 1, 0, tbs[s].beats, 1, 1, 400);
+      for (int j = fail_cb + 2; j < cbs; j++)
+        push_cb(s, tbs[s].txns[0], j);
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tbs[s].txns[0], 4000, "CB 5 fails on context 0");
+
+    // the retransmissions resume at CB 5 and pass
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      arm_retransmission(tbs[s]);
+      expect_prediction(tbs[s].txns[1], 1, 0, 0, "retransmission from CB 5 on context 0");
+      push_interleaved(s, '{tbs[s].txns[1]});
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tbs[s].txns[1], 4000, "retransmission from CB 5 on context 0");
+    wait_quiet(20000);
+    note($sformatf("[%0d] CB 5 failure on context 0 done", cycle));
   endtask
 
   // With the W channel held, a base TB and the passed CBs ahead of a failed one take all but
