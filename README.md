@@ -76,7 +76,7 @@ top's RTL has changed since `13c88a4`. Function figures name their commit.
 | Bench, both levels | every run passes | 12 of 12 runs on the RTL of b96b4f6 (`make bench`), and signoff's bench on the slice of f1064f0 | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 17 of 20 in control (13c88a4; 16 of 20 on 210f843) | met |
-| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 25 of 30 (16 of 20 in control) on f1064f0, with survivors 0, 12, 13, 18 and 31, and 25 of 30 in the whole runs of 1663679 to 10d6ed6 | open: survivor 31 has no test yet, the others change no port output under the interface document (runs/2026-12-20-mutants.rst) |
+| Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 26 of 30 (16 of 20 in control) in signoff's `--only mutants` with the bench of 3705c73, whose retransmission run catches mutant 31; 25 of 30 in the whole run on f1064f0 before that test | met |
 | Bench on netlists | every run passes | slice: signoff's gatesim passes 24 of 24 items on the synthesized and final netlists of f1064f0; top: 24 of 24 on the final netlist of 13c88a4 | met |
 | Routing, DRC, LVS | clean | slice of f1064f0: 871 router violations after the repair stage (869 in signoff's count), 5 DRC rules broken, 14 LVS shorts, most at the slot table's pin edge; top of 13c88a4 (90 um gather channel since 26d48dc): first global route 57 overflow, 739 router violations after seven passes (725 in signoff's count, 718 in one box below the west staging SRAM), 135 DRC faults of 7 rules in the windows drawn and 81 LVS shorts at those faults (runs/2026-12-24-top-repair-access.rst) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
