@@ -614,7 +614,7 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 In the north strip the two staging SRAMs stand at the centre of the die as a
-mirrored pair (the west one MY), with their pins facing a 90 um gather
+mirrored pair (the west one MY), with their pins facing a 130 um gather
 channel between them and the AXI pins above it. The two queue SRAMs are
 stacked east of the pair, beyond a 20 um channel for the scheduler, with
 their pins facing west. The read buses from slices 0 and 3 get a register

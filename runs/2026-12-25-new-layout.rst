@@ -121,3 +121,47 @@ enables. The gather now holds eight 256-bit W-buffer beats instead of six
 and the owned-slot logic, in the same channel. Detailed routing started at
 09:47 and was stopped at 09:52, because a route from that overflow had
 left over 15,000 violations on ``6d09b59``.
+
+Two trials of the top with a wider gather channel ran side by side from
+synthesis to the first global route, each at five threads in a separate
+checkout and build folder on the same slice views (09:52 to 10:46 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gather channel
+     - Placed (setup, hold)
+     - Tree (setup, hold)
+     - First global route overflow
+   * - 90 um (the run above)
+     - -109.0 ps, -23.7 ps
+     - -143.4 ps, -75.1 ps
+     - 6,568
+   * - 110 um
+     - -99.7 ps, -23.2 ps
+     - -132.9 ps, -54.2 ps
+     - 5,124
+   * - 130 um
+     - -102.4 ps, -23.7 ps
+     - -125.5 ps, -106.1 ps
+     - 183
+
+At 130 um the first route overflows by 183 with 964 mm of wire, close to
+the 57 of the smaller gather at 90 um, so the channel is now 130 um. The
+setup repair of the 130 um trial starts from -184.6 ps on global-route
+parasitics, with ``scan_out[2]`` the worst endpoint. Neither trial went on
+to detailed routing.
+
+The slice's die-area goal
+-------------------------
+
+A probe of the slice at 151.2 um tall (``TBR_DIE_HEIGHT``), 112.05 x 151.2 um
+= 16,942 um2, ran in a separate checkout from the floorplan on cores 10 to
+13 (four threads): 42.2% utilization at placement (4,500 of 10,672 um2),
++2.2 ps and +11.9 ps after the tree with no pin over its slew limit,
++1.1 ps and +12.0 ps at global route, and 596 violations after detailed
+routing, against 837 for the slice of ``f1064f0`` at 156.33 um. Its repair
+stage started from -23.1 ps setup and +2.4 ps hold. The outline is not
+changed yet, because the specification's floorplan, its derived sizes and
+the integration notes give the present one, and the probe had not finished
+its repair stage when this record was written.

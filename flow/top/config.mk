@@ -45,9 +45,10 @@ export TBR_SOUTH_STRIP = 6.0
 # iterations; at 70 um by 189, and at 76 um by 36, with the die 2.10 and 2.05 times as wide as tall.
 export TBR_NORTH_STRIP = 70.0
 export TBR_MACRO_HALO = 1.0
-# The gather channel holds the staging write select, the W buffer of six 256-bit beats and the W
-# register. At 30 um they spilled round the SRAMs, and global route overflowed over the west SRAM.
-export TBR_GATHER_CHANNEL = 90.0
+# The gather channel holds the staging write select, the W buffer of eight 256-bit beats and the W
+# register. Narrower, they spill round the SRAMs, and global route overflows over the west SRAM:
+# by 6,568 at 90 um and 5,124 at 110 um, against 183 at 130 um.
+export TBR_GATHER_CHANNEL = 130.0
 export TBR_SCHEDULER_CHANNEL = 20.0
 export TBR_M7_BLOCK_WIDTH = 8.0
 export TBR_M7_BLOCK_PITCH = 24.0
