@@ -304,6 +304,14 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             42.2% placed (2026-12-25-new-layout)
 08:55  tbr_slice  f1064f0  sign-off   +1.3      0       +11.7      --        --     30,203  SIGNOFF FAIL, --record: slew 78 pins,
                                                                                             die area 17,517 um2, 869 markers
+09:47  tbr_top    b96b4f6  glob. rt.  -70.8     -6.378  -26.2      6,568     --     50,370  new layout on the slice of f1064f0;
+                                                                                            over the west staging SRAM; route
+                                                                                            stopped (2026-12-25-new-layout)
+10:46  tbr_top    b96b4f6  glob. rt.  --        --      --         5,124     --     --      working-tree trial, gather channel
+                                                                                            110 um, first route only
+10:46  tbr_top    b96b4f6  glob. rt.  --        --      --         183       --     --      working-tree trial, gather channel
+                                                                                            130 um, first route only; committed
+                                                                                            as 6aeddec (2026-12-25-new-layout)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -22,9 +22,12 @@ simulation. It misses slew on 78 pins of one high-fanout net, the new
 die-area goal (17,517 um2 against 16,950), and, as before, routing, DRC and
 LVS at the slot table's pin edge, IR drop at the table (1.21% against the
 slice's 0.75% share). Its mutants, 25 of 30 in that run, reach 26 of 30
-with a test added since. The top's new layout, on the RTL of `b96b4f6`, was still running when
-this README was written, so the top's figures below still come from
-`13c88a4` (runs/2026-12-24-top-repair-access.rst). Every open item
+with a test added since. The top of `b96b4f6` was laid out to global route, where it overflowed
+by 6,568 over the west staging SRAM because the gather had grown. Trials
+to the first global route gave 183 with the gather channel at 130 um,
+which `6aeddec` sets. The top has not been routed or signed off since, so
+its figures below still come from `13c88a4`
+(runs/2026-12-24-top-repair-access.rst). Every open item
 stands in [signoff/pending](signoff/pending) with its figure, and
 [runs/index.rst](runs/index.rst) keeps the history of the runs.
 
