@@ -378,7 +378,7 @@ To arm a TB, write ``ARM_ADDR`` and ``ARM_GEOM``, then ``ARM``. The write to
 ===========  ===========================================================
 State        Meaning
 ===========  ===========================================================
-idle         free for a new TB
+idle         no TB, or its data is complete in memory or it was aborted
 active       armed, the verdict of the current transmission is not formed
 failed       the verdict was a fail, and a retransmission is awaited
 passed       the verdict was a pass, and the data is being written
