@@ -109,10 +109,12 @@ Icarus Verilog and, for the protocol models, the Debian package `rumur`.
 
 `make test` runs three lanes side by side (the slice's checks with the
 unit benches, the top's checks, and the flow). On a fresh clone of
-`1f9a5bd` with an empty HOME, on the machine's 15 cores with nothing else
-running, `bash .ci/run` passed its 8 steps in 1,332 s (about 22 minutes),
-most of it signoff's mutation and coverage checks of each level. CI passed
-on the landing of `3a85508` in 1,272 s. The project aims at 20 minutes.
+`6aeddec` with an empty HOME, on the machine's 15 cores with nothing else
+running, `bash .ci/run` passed its 8 steps in 1,440 s (24 minutes), most of
+it signoff's mutation checks of each level (1,191 s for the slice and
+1,437 s for the top, side by side). That is over the project's aim of 20
+minutes, because the workload run now simulates a 120,000-cycle window for
+every mutant (1,332 s on `1f9a5bd` with the short window).
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
