@@ -113,8 +113,9 @@ unit benches, the top's checks, and the flow). On a fresh clone of
 running, `bash .ci/run` passed its 8 steps in 1,440 s (24 minutes), most of
 it signoff's mutation checks of each level (1,191 s for the slice and
 1,437 s for the top, side by side). That is over the project's aim of 20
-minutes, because the workload run now simulates a 120,000-cycle window for
-every mutant (1,332 s on `1f9a5bd` with the short window).
+minutes. The workload run now simulates a 120,000-cycle window for every
+mutant, and more tests run than on `1f9a5bd` (1,332 s); the time was not
+split by cause.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
