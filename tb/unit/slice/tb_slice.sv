@@ -497,6 +497,17 @@ module tb_slice;
   endtask
 
   // Tests
+  // Send a TB that must pass, and check its verdict and memory
+  task automatic pass_tb(transport_block t);
+    int closed_before;
+    build(t, 1'b0);
+    arm(t);
+    closed_before = closes[t.ctx];
+    send_tb(t);
+    expect_verdict(t, 1'b1, 1'b0, 0);
+    expect_memory(t, closed_before);
+  endtask
+
   task automatic test_single();
     transport_block t;
     int closed_before;
@@ -518,22 +529,11 @@ module tb_slice;
   task automatic test_single_cb();
     transport_block t;
     transport_block u;
-    int closed_before;
     $display("test single code block: CRC16 and the largest CB");
     t = new(1, 32'h2000_0000, 1, 40, 3, 1'b1, 3);
-    build(t, 1'b0);
-    arm(t);
-    closed_before = closes[t.ctx];
-    send_tb(t);
-    expect_verdict(t, 1'b1, 1'b0, 0);
-    expect_memory(t, closed_before);
+    pass_tb(t);
     u = new(2, 32'h2100_0000, 1, 1056, 66, 1'b0, 4);
-    build(u, 1'b0);
-    arm(u);
-    closed_before = closes[u.ctx];
-    send_tb(u);
-    expect_verdict(u, 1'b1, 1'b0, 0);
-    expect_memory(u, closed_before);
+    pass_tb(u);
     settle();
     finish_test("single code block");
   endtask
@@ -880,7 +880,6 @@ module tb_slice;
   // Check the cleared registers, then run one TB through the slice
   task automatic run_after_reset(input int ctx, input logic [31:0] addr, input int seed);
     transport_block t;
-    int closed_before;
     expect_register(4'd9, 32'h0000_0000, "ERRORS");
     expect_register(4'd10, 32'h0000_0000, "ARMED");
     expect_register(4'd11, 32'h0000_000F, "PAGES");
@@ -888,18 +887,12 @@ module tb_slice;
       generation[i] = 0;
     end
     t = new(ctx, addr, 6, 500, 32, 1'b0, seed);
-    build(t, 1'b0);
-    arm(t);
-    closed_before = closes[t.ctx];
-    send_tb(t);
-    expect_verdict(t, 1'b1, 1'b0, 0);
-    expect_memory(t, closed_before);
+    pass_tb(t);
     settle();
   endtask
 
   task automatic test_reset();
     transport_block t;
-    int closed_before;
     $display("test reset: core_rst_n in mid-traffic, then a TB from the first cycle after it");
     t = new(4, 32'hD000_0000, 6, 500, 32, 1'b0, 80);
     build(t, 1'b0);
@@ -934,7 +927,6 @@ module tb_slice;
   // follows the edge that samples the change, and the slice's reset register is asserted in it.
   task automatic test_reset_ready();
     transport_block t;
-    int closed_before;
     int taken_from;
     int reset_beats_before;
     logic [31:0] dropped;
