@@ -1886,6 +1886,18 @@ module tbr_tb;
     check_idle_registers();
   endtask
 
+  // Retransmit the failed TB of every slice, expect each to pass, and let the traffic drain
+  task automatic retransmit_to_pass(tbr_block tbs[NUM_SLICES], int limit, string what);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      arm_retransmission(tbs[s]);
+      expect_prediction(tbs[s].txns[1], 1, 0, 0, what);
+      push_interleaved(s, '{tbs[s].txns[1]});
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      wait_verdict_within(tbs[s].txns[1], limit, what);
+    wait_quiet(20000);
+  endtask
+
   // Every CB passes and the TB CRC fails, with the last CB on slot entry 0 of its context,
   // which is the entry that the readout starts from again after the verdict. The verdict must
   // discard that CB's pass status with its page: the CB must never be drained to CB 0's place,
@@ -1913,14 +1925,7 @@ module tbr_tb;
       expect_pages(s, 8'h0F, 20, "after a TB CRC failure discarded the last CB");
 
     // the full retransmissions pass
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      arm_retransmission(tbs[s]);
-      expect_prediction(tbs[s].txns[1], 1, 0, 0, "retransmission after a TB CRC failure");
-      push_interleaved(s, '{tbs[s].txns[1]});
-    end
-    for (int s = 0; s < NUM_SLICES; s++)
-      wait_verdict_within(tbs[s].txns[1], 2000, "retransmission after a TB CRC failure");
-    wait_quiet(20000);
+    retransmit_to_pass(tbs, 2000, "retransmission after a TB CRC failure");
     note($sformatf("[%0d] TB CRC failure with the last CB on slot entry 0 done", cycle));
   endtask
 
@@ -1952,14 +1957,7 @@ module tbr_tb;
       wait_verdict_within(tbs[s].txns[0], 4000, "CB 5 fails on context 0");
 
     // the retransmissions resume at CB 5 and pass
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      arm_retransmission(tbs[s]);
-      expect_prediction(tbs[s].txns[1], 1, 0, 0, "retransmission from CB 5 on context 0");
-      push_interleaved(s, '{tbs[s].txns[1]});
-    end
-    for (int s = 0; s < NUM_SLICES; s++)
-      wait_verdict_within(tbs[s].txns[1], 4000, "retransmission from CB 5 on context 0");
-    wait_quiet(20000);
+    retransmit_to_pass(tbs, 4000, "retransmission from CB 5 on context 0");
     note($sformatf("[%0d] CB 5 failure on context 0 done", cycle));
   endtask
 
