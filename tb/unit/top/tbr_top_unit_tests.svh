@@ -1346,96 +1346,96 @@
     race_trace = $test$plusargs("trace");
     stalled = 0;
     for (int phase = 0; phase < 2; phase++) begin
-    accepted_early = 0;
-    rejected_early = 0;
+      accepted_early = 0;
+      rejected_early = 0;
 
-    for (int d = first_offset; d <= last_offset; d++) begin
-      longint ack_cycle;
-      tb_t r;
+      for (int d = first_offset; d <= last_offset; d++) begin
+        longint ack_cycle;
+        tb_t r;
 
-      // Start each trial from a reset of both domains
-      // The slice model takes a beat only every two cycles, so the second pass ends the core
-      // reset one cycle later against reg_clk, to reach the other completion cycles.
-      reset_all();
-      if (phase == 1) begin
+        // Start each trial from a reset of both domains
+        // The slice model takes a beat only every two cycles, so the second pass ends the core
+        // reset one cycle later against reg_clk, to reach the other completion cycles.
+        reset_all();
+        if (phase == 1) begin
+          @(posedge reg_clk);
+          core_rst_n <= 1'b0;
+          wait_cycles(6);
+          core_rst_n <= 1'b1;
+          wait_cycles(10);
+        end
+        arms.delete();
+        data_seen.delete();
+        verdicts_seen.delete();
+        data_checked = 0;
+        for (int s = 0; s < 4; s++) begin
+          verdict_sent[s].delete();
+          vd_cycles[s].delete();
+        end
+
+        // Arm the four TBs that finish together
+        for (int s = 0; s < 4; s++) begin
+          arm_tb(s, 0, 32'h7A00_0000 + (32'(s) << 16), 1, 32, 2, 8'(s + 1), 1'b0, result);
+          check(result[0] && result[15:8] == 8'(s), $sformatf("arm of slice %0d context 0 accepted (%h)", s, result));
+        end
+        csr_write32(8'h01, 32'h7A40_0000);
+
+        // Send the TBs d cycles after a register clock edge, and write ARM a fixed number of
+        // register clock edges after it
         @(posedge reg_clk);
-        core_rst_n <= 1'b0;
-        wait_cycles(6);
-        core_rst_n <= 1'b1;
-        wait_cycles(10);
-      end
-      arms.delete();
-      data_seen.delete();
-      verdicts_seen.delete();
-      data_checked = 0;
-      for (int s = 0; s < 4; s++) begin
-        verdict_sent[s].delete();
-        vd_cycles[s].delete();
-      end
+        fork
+          begin
+            wait_cycles(d);
+            for (int s = 0; s < 4; s++) send_tb_beats(s, 0, 1, 2);
+          end
+          begin
+            repeat (arm_edge - 1) @(posedge reg_clk);
+            csr_write32(8'h03, {8'd0, 8'd9, 7'd0, 1'b0, 4'd0, 2'd0, 2'd3});
+            ack_cycle = cycle;
+          end
+        join
+        csr_read32(8'h03, result);
+        for (int s = 0; s < 4; s++) wait_decoder_idle(s);
 
-      // Arm the four TBs that finish together
-      for (int s = 0; s < 4; s++) begin
-        arm_tb(s, 0, 32'h7A00_0000 + (32'(s) << 16), 1, 32, 2, 8'(s + 1), 1'b0, result);
-        check(result[0] && result[15:8] == 8'(s), $sformatf("arm of slice %0d context 0 accepted (%h)", s, result));
-      end
-      csr_write32(8'h01, 32'h7A40_0000);
-
-      // Send the TBs d cycles after a register clock edge, and write ARM a fixed number of
-      // register clock edges after it
-      @(posedge reg_clk);
-      fork
-        begin
-          wait_cycles(d);
-          for (int s = 0; s < 4; s++) send_tb_beats(s, 0, 1, 2);
+        // Repeat an arm that met the previous TB before its completion
+        if (!result[0]) begin
+          rejected_early++;
+          check(result == 32'h2, $sformatf("offset %0d: an early arm is rejected with reason 1 (%h)", d, result));
+          wait_ctx_idle(3, 0);
+          arm_tb(3, 0, 32'h7A40_0000, 1, 32, 2, 8'd9, 1'b0, result);
+          check(result[0], $sformatf("offset %0d: the repeated arm is accepted (%h)", d, result));
+        end else begin
+          accepted_early++;
+          r.slice = 3;
+          r.ctx = 0;
+          r.gen = result[7:4];
+          r.slot = 8'd9;
+          r.qidx = result[15:8];
+          r.addr = 32'h7A40_0000;
+          r.aborted = 0;
+          r.werr = 0;
+          r.c = 1;
+          r.p = 32;
+          r.done = 0;
+          arms.push_back(r);
+          range_lo.push_back(r.addr);
+          range_hi.push_back(r.addr + 32);
         end
-        begin
-          repeat (arm_edge - 1) @(posedge reg_clk);
-          csr_write32(8'h03, {8'd0, 8'd9, 7'd0, 1'b0, 4'd0, 2'd0, 2'd3});
-          ack_cycle = cycle;
+        check(result[15:8] == 8'd4 && result[7:4] == 4'd1, $sformatf("offset %0d: the new arm takes generation 1 and queue index 4 (%h)", d, result));
+        send_tb_beats(3, 0, 1, 2);
+        wait_decoder_idle(3);
+
+        // Every TB gives its data descriptor in arm order
+        wait_data(5, 3000);
+        $display("pass %0d offset %0d: ARM acknowledged at cycle %0d with result %h, %0d of 5 data descriptors", phase, d, ack_cycle, result, data_seen.size());
+        if (data_seen.size() < 5) begin
+          stalled++;
         end
-      join
-      csr_read32(8'h03, result);
-      for (int s = 0; s < 4; s++) wait_decoder_idle(s);
-
-      // Repeat an arm that met the previous TB before its completion
-      if (!result[0]) begin
-        rejected_early++;
-        check(result == 32'h2, $sformatf("offset %0d: an early arm is rejected with reason 1 (%h)", d, result));
-        wait_ctx_idle(3, 0);
-        arm_tb(3, 0, 32'h7A40_0000, 1, 32, 2, 8'd9, 1'b0, result);
-        check(result[0], $sformatf("offset %0d: the repeated arm is accepted (%h)", d, result));
-      end else begin
-        accepted_early++;
-        r.slice = 3;
-        r.ctx = 0;
-        r.gen = result[7:4];
-        r.slot = 8'd9;
-        r.qidx = result[15:8];
-        r.addr = 32'h7A40_0000;
-        r.aborted = 0;
-        r.werr = 0;
-        r.c = 1;
-        r.p = 32;
-        r.done = 0;
-        arms.push_back(r);
-        range_lo.push_back(r.addr);
-        range_hi.push_back(r.addr + 32);
+        check_all_data();
+        check_all_verdicts(0);
       end
-      check(result[15:8] == 8'd4 && result[7:4] == 4'd1, $sformatf("offset %0d: the new arm takes generation 1 and queue index 4 (%h)", d, result));
-      send_tb_beats(3, 0, 1, 2);
-      wait_decoder_idle(3);
-
-      // Every TB gives its data descriptor in arm order
-      wait_data(5, 3000);
-      $display("pass %0d offset %0d: ARM acknowledged at cycle %0d with result %h, %0d of 5 data descriptors", phase, d, ack_cycle, result, data_seen.size());
-      if (data_seen.size() < 5) begin
-        stalled++;
-      end
-      check_all_data();
-      check_all_verdicts(0);
-    end
-    $display("arm race pass %0d: %0d offsets, %0d arms accepted at the first try, %0d rejected as early", phase, last_offset - first_offset + 1, accepted_early, rejected_early);
-    check(accepted_early != 0 && rejected_early != 0, $sformatf("pass %0d: the sweep spans the completion of the previous TB", phase));
+      $display("arm race pass %0d: %0d offsets, %0d arms accepted at the first try, %0d rejected as early", phase, last_offset - first_offset + 1, accepted_early, rejected_early);
+      check(accepted_early != 0 && rejected_early != 0, $sformatf("pass %0d: the sweep spans the completion of the previous TB", phase));
     end
     $display("arm race: %0d trials stalled the queue", stalled);
     check(stalled == 0, "no trial stalls the queue");
