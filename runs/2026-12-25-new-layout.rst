@@ -81,6 +81,12 @@ from the slice's bench, which still ran the workload over the short window.
 The slice's design description now gives the workload run the same long
 window as the top's.
 
+.. figure:: tbr_slice_route_new_layout.png
+
+   The routed slice of ``f1064f0`` (final stage's picture): the four banks
+   across the middle, the south band of input logic and the north band of
+   readout registers.
+
 The project's own checks on this slice: ``make scan-shift-slice`` PASS
 (4 chains, 5,634 flops); ``make layout-figures-slice`` fails only on the IR
 split (1.212% against 0.75%), with 43.6% utilization, 7.8% SLVT and
@@ -105,6 +111,11 @@ was mended, so that the layout would hold that mend. The stage summaries:
    8_grt      Total          6565482       1430874           21.79%            17 /  6 / 6568
               [INFO GRT-0018] Total wirelength: 981249 um
               worst max slack at slow: -70.8 ps    worst min slack at fast: -26.2 ps
+
+.. figure:: tbr_top_place_new_layout.png
+
+   The placed top of ``b96b4f6`` (placement stage's density picture), with
+   the 90 um gather channel between the staging SRAMs in the north strip.
 
 After the tree the worst setup paths are the scan outputs in the
 functional mode (-143.4 ps, ``u_slice3`` to ``scan_out[16]``) and the read
