@@ -508,21 +508,21 @@ Floorplan
 .. code-block:: text
 
    0                                                             493.5 um
-   +----------------------------------------------------------------+ 234.9
+   +----------------------------------------------------------------+ 229.77
    | reg port |       staging pair + gather     | queue  |   AXI,   |  north
    | pins     |          (centre)               | SRAMs  |  descr.  |  69.93 um
    | (west)   |                                 |        | pins N   |
    +----------------------------------------------------------------+
    |  |          |  |          |  |          |  |          |        |
-   |  | slice 0  |  | slice 1  |  | slice 2  |  | slice 3  |        |  156.33 um
+   |  | slice 0  |  | slice 1  |  | slice 2  |  | slice 3  |        |  151.2 um
    |  | 112.05   |  |          |  |          |  |          |        |
    |  |   um     |  |          |  |          |  |          |        |
    +----------------------------------------------------------------+
    |            decoder port buffers, decoder pins south            |  5.94 um
    +----------------------------------------------------------------+ 0
 
-The die is 493.5 by 234.9 um, 2.10 times as wide as tall. The four slices,
-112.05 by 156.33 um each, sit in a row with 11.93 um channels between them,
+The die is 493.5 by 229.77 um, 2.15 times as wide as tall. The four slices,
+112.05 by 151.2 um each, sit in a row with 11.93 um channels between them,
 so each slice lies directly above its decoder pins. A north strip 69.93 um
 tall holds the top's logic and SRAMs, and a south strip 5.94 um tall holds
 the top's buffers for the decoder ports. The channels and the band of the
@@ -537,8 +537,9 @@ Figure                          Derivation
 slice width, 112.05 um          4 banks of 16.72 um, 2 pin channels of 14 um
                                 and a 15 um centre column, 109.89 um on the
                                 site grid, plus a 1.08 um margin each side
-slice height, 156.33 um         set for about 40% utilization at placement
-                                (see Utilization)
+slice height, 151.2 um          the slice's area limit of 16,950 um2 over
+                                its width, rounded down to a row; about 42%
+                                utilization at placement (see Utilization)
 slice pitch, 123.984 um         112.05 um plus the 12 um channel, rounded
                                 down to a multiple of 0.432 um, the common
                                 step of the site and the M5 track pitch, so
@@ -547,7 +548,7 @@ slice pitch, 123.984 um         112.05 um plus the 12 um channel, rounded
 slice 0 origin, 4.752 um        the 4.5 um edge margin rounded up to 0.432 um
 die width, 493.5 um             2 x 4.752 + 3 x 123.984 + 112.05
 strips, 5.94 and 69.93 um       22 and 259 rows of 0.27 um
-die height, 234.9 um            1.35 + 5.94 + 156.33 + 69.93 + 1.35 (core
+die height, 229.77 um           1.35 + 5.94 + 151.2 + 69.93 + 1.35 (core
                                 inset of five rows at each edge)
 ==============================  ============================================
 
@@ -559,7 +560,7 @@ staging SRAMs fill 46.8 um of its height, where only M6 passes over them. A
 strip of 58 um, which kept the die 2.2 times as wide as tall, still
 overflowed global routing by 48,163 after ten congestion iterations, most of
 it round the staging SRAMs. At 70 um the overflow was 189, so the die is
-2.10 times as wide as tall, below the requirements' figure of about 2.2.
+2.15 times as wide as tall, below the requirements' figure of about 2.2.
 Widening the die instead would add only empty margins beside the outer
 slices, since the slices and channels set its width.
 
@@ -568,19 +569,19 @@ Slice floorplan
 
 .. code-block:: text
 
-   +----------------------------------------------------------+ 156.33 um
+   +----------------------------------------------------------+ 151.2 um
    |  readout, output registers, pins to the top              |  12.1 um
    +----------------------------------------------------------+
    | bank 0 | pin  | bank 1 | centre | bank 2 | pin  | bank 3 |
    |  (MY)  | chan.|  (R0)  | column |  (MY)  | chan.|  (R0)  |  84 um
    |        | 14um |        |  15um  |        | 14um |        |
    +----------------------------------------------------------+
-   |  slot table (under bank 1), input register, packer,      |  58.1 um
+   |  slot table (under bank 1), input register, packer,      |  52.9 um
    |  CRC units, context store                                |
    +----------------------------------------------------------+ 0
                 decoder pins (south edge)
 
-The south band, 58.1 um tall, holds the slot table, placed under bank 1,
+The south band, 52.9 um tall, holds the slot table, placed under bank 1,
 and most of the logic, beside the decoder pins. The table's 65 pins stand on
 consecutive M4 tracks of its west edge, so the table sits 3 um east of bank
 1's pin column, and no cell is placed in the 3 um west of its pins, where
@@ -634,14 +635,17 @@ Power grid
 
 The slice grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch.
 M5 straps at a 2.7 um pitch cross each bank to reach its M4 supply pins,
-and the M6 straps are the slice's supply pins. The top grid has the
+and the M6 straps are the slice's supply pins. The slot table's supply pins
+are thin M4 rails, so its M5 straps are at a 0.756 um pitch, and it stands
+low enough that two whole VSS straps of M6 cross it. The top grid has the
 same rails and M5 and M6 straps for its own cells. Each 16 um gap
 between two M7 stripes holds one VDD and one VSS strap on M7, 6 um apart,
 and M8 straps at a 21.6 um pitch and M9 straps at a 24 um pitch lie above
 them. The top's supply pins are its M9 straps. Vias from the M7 straps
 join the slices' M6 supply pins below them. The chip grid is to feed the
-top at its pads, which the IR analysis is to model as strap segments at the
-pads' pitch, not as whole straps. No IR analysis has been run yet.
+top at its pads, which the top's IR analysis models as strap segments at the
+pads' pitch, not as whole straps (``make feed-points`` writes them from the
+top's grid).
 
 SRAM power is the requirements' figure per macro:
 
@@ -877,25 +881,25 @@ macros' footprints, measured on the routed design. Sign-off's own
 ``utilisation_pct`` counts the macros too and is a different figure.
 
 The slice's width is fixed by its banks and channels (see Floorplan), so its
-height was chosen from the cell area that placement measured at 6 contexts,
-to give about 40% at placement:
+height is the greatest that keeps the slice within its area limit of 16,950
+um2. The cell area that placement measures at 6 contexts then fills about 42%:
 
 ===================================  ================
 Slice                                Area (um2)
 ===================================  ================
-core, 109.89 x 154.17                16,942
+core, 109.89 x 149.04                16,378
 4 banks of 16.72 x 84.0              5,618
 slot table, 14.63 x 6.0              88
-area for cells                       11,236
-cells placed (run of 18:58)          4,501 (40.1%)
-cells at 46%                         5,169
+area for cells                       10,672
+cells placed                         4,500 (42.2%)
+cells at 46%                         4,909
 ===================================  ================
 
 The clock tree, timing repair and hold buffers add cells after placement,
-typically 8 to 24% of the cell area, so 40% at placement grows by 15% to the
-46% target. Sign-off's ``utilisation_pct`` reads about 60% for the placed
-slice. The project's floorplan check measures the figure on the database;
-the routed figure is not measured yet.
+so the routed figure is higher and ends close to the 46% target. Sign-off's ``utilisation_pct`` counts the macros and reads about
+60% for the placed slice. The project's floorplan check measures the figure
+on the placed database, and its layout figures on the routed one. The runs
+record gives both for each layout.
 
 The size of the slice moves most with ``NUM_CONTEXTS``, chiefly through each
 context's 32-byte residue in the packer. Synthesis counts 25,601 cells at 6
@@ -912,10 +916,10 @@ IR-drop split
 ~~~~~~~~~~~~~
 
 The 3% limit applies to a rail from the chip grid to a cell, and the drops of
-the two levels add. The SRAMs alone draw 120 mW on the die's 0.110 mm2,
-1.09 W/mm2. The grid was planned for about 1.8 W/mm2 with logic, and that
+the two levels add. The SRAMs alone draw 120 mW on the die's 0.113 mm2,
+1.06 W/mm2. The grid was planned for about 1.8 W/mm2 with logic, and that
 remains its design figure until a power analysis is run. The slice's grid
-spans 112.05 by 156.33 um from M1 to M6 and is fed along its M6 straps by
+spans 112.05 by 151.2 um from M1 to M6 and is fed along its M6 straps by
 the top grid, so its own drop is small. The top's grid carries the whole
 die's current from the chip's pads, so it gets most of the limit:
 
@@ -927,8 +931,9 @@ top      2.25%    15.75 mV
 sum      3.00%    21.0 mV
 =======  =======  ===========================
 
-An early top-level IR run with the real feed pattern is to check the top's
-share before the grid is frozen. It has not been run.
+Sign-off's IR check measures each level against its share, the top with the
+pads' feed pattern. The top's grid has missed its share on every run so far
+and is still to be derived again.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -95,6 +95,26 @@ set table_keepout $::env(TBR_TABLE_KEEPOUT)
 set table_x [expr {[ord::dbu_to_microns [[[lindex $banks 1 1] getBBox] xMin]] + [snap_up $table_keepout $site_width]}]
 set table_height [ord::dbu_to_microns [[$table getMaster] getHeight]]
 set table_y [expr {$bank_y - 2 * $halo - floor(($table_height + 2 * $row_height) / $row_height) * $row_height}]
+
+# Lower the table onto a row, then a row at a time until two whole M6 straps of the grid's first
+# net (VSS) cross it. Its supply pins are thin M4 rails, fed only through the M6 straps above it:
+# with one strap of each net across it, its 3.8 mW dropped 1.21% on VSS on the slice of f1064f0.
+set table_y [expr {$margin + floor(($table_y - $margin) / $row_height + 1e-6) * $row_height}]
+set strap_pitch $::env(TBR_M6_PITCH)
+set strap_width $::env(TBR_M6_WIDTH)
+set strap_start [expr {$margin + $::env(TBR_M6_OFFSET) - $strap_width / 2}]
+proc straps_across {y0 y1 start pitch width} {
+    set count 0
+    for {set bottom [expr {$start + ceil(($y0 - $start) / $pitch - 1e-6) * $pitch}]} {$bottom + $width <= $y1 + 1e-6} \
+        {set bottom [expr {$bottom + $pitch}]} {
+        incr count
+    }
+    return $count
+}
+while {[straps_across $table_y [expr {$table_y + $table_height}] $strap_start $strap_pitch $strap_width] < 2} {
+    set table_y [expr {$table_y - $row_height}]
+}
+set table_y [format %.3f $table_y]
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
 puts "slot table at $table_x $table_y, R0"
 

@@ -14,18 +14,29 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $::env(TBR_M6_WIDTH) -spacing 0.096 -pitch $::env(TBR_M6_PITCH) \
+    -offset $::env(TBR_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Cross each SRAM with M5 straps down to its M4 supply pins
 # The banks carry most of the slice's power, so their straps are twice as dense as the core's.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x28} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} \
     -halo [lrepeat 4 $::env(TBR_MACRO_HALO)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Cross the slot table with M5 straps at 0.756 um, since its thin M4 rails carry its current to
+# them. With straps at 2.7 um and one M6 strap of each net across it, its own drop was 2.05 mV per
+# mW on VSS. At 0.756 um, with the table lowered under two VSS straps, it is 0.73 mV per mW on VSS
+# and 0.82 on VDD. The first strap stays 0.94 um east of the table's pin edge, as at 2.7 um.
+define_pdn_grid -name table -voltage_domains CORE -macro -cells {fakeram7_64x28} \
+    -halo [lrepeat 4 $::env(TBR_MACRO_HALO)]
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 0.756 -offset 1.0
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
