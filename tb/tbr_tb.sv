@@ -1884,6 +1884,52 @@ module tbr_tb;
     check_idle_registers();
     failed_beside_full_ring();
     check_idle_registers();
+    failure_below_resume_every_context();
+    check_idle_registers();
+  endtask
+
+  // CB 2 fails, and in the retransmission CB 0 fails, below r - 1, on every context of every
+  // slice. That failure does not count, so every retransmission passes.
+  task automatic failure_below_resume_every_context();
+    tbr_block tbs[$];
+    tbr_block tb;
+    tbr_txn txns[$];
+    string what;
+    what = "CB 0 fails below r - 1 = 1";
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      txns.delete();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        wait_context_idle(s, c);
+        ctx_known_idle[s][c] = 0;
+        tb = new_tb(s, 4, 100 + c, 7, 0);
+        tb.plan.push_back(make_error(0, ERR_FLIP, 2, 40 + c));
+        tb.plan.push_back(make_error(1, ERR_FLIP, 0, 50 + c));
+        tb.ctx = c;
+        arm_new(tb);
+        expect_prediction(tb.txns[0], 0, 2, 1, "CB 2 fails");
+        tbs.push_back(tb);
+        txns.push_back(tb.txns[0]);
+      end
+      push_interleaved(s, txns);
+    end
+    foreach (tbs[i])
+      wait_verdict_within(tbs[i].txns[0], 20000, "CB 2 fails");
+
+    // retransmit with CB 0 broken
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      txns.delete();
+      foreach (tbs[i])
+        if (tbs[i].slice == s) begin
+          arm_retransmission(tbs[i]);
+          expect_prediction(tbs[i].txns[1], 1, 0, 0, what);
+          txns.push_back(tbs[i].txns[1]);
+        end
+      push_interleaved(s, txns);
+    end
+    foreach (tbs[i])
+      wait_verdict_within(tbs[i].txns[1], 20000, what);
+    wait_quiet(20000);
+    note($sformatf("[%0d] %s, on every context, done", cycle, what));
   endtask
 
   // Retransmit the failed TB of every slice, expect each to pass, and let the traffic drain
@@ -3228,6 +3274,7 @@ module tbr_tb;
     case (test_name)
       "workload": max_cycles = (window_cycles > 0) ? warmup_cycles + window_cycles + 60000 : 40000;
       "latency": max_cycles = 100000;
+      "retransmission": max_cycles = 90000;
       "credits": sink_depth = 2;
       "errors": max_cycles = 120000;
       "random": begin
