@@ -3009,6 +3009,9 @@ module tbr_tb;
     retransmit_failed();
     wait_quiet(20000);
     check_idle_registers();
+    beat_after_single_beat_tb();
+    wait_quiet(20000);
+    check_idle_registers();
 
     // CBs of wrong length, on every context of slice 0 and once on the other slices
     broken_lengths();
@@ -3017,6 +3020,38 @@ module tbr_tb;
     check_idle_registers();
     counters_saturate();
     check_idle_registers();
+  endtask
+
+  // A TB of one single-beat CB, and right behind it a first beat for the same context, on every
+  // context of every slice. The TB has all its CBs, so that beat is dropped, also in the cycle
+  // after the CB's start, in which the slice has not yet counted that start.
+  task automatic beat_after_single_beat_tb();
+    tbr_block tbs[NUM_SLICES][CONTEXTS];
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++) begin
+        wait_context_idle(s, c);
+        ctx_known_idle[s][c] = 0;
+        tbs[s][c] = new_tb(s, 1, 12, 1, 1);
+        tbs[s][c].ctx = c;
+        arm_new(tbs[s][c]);
+      end
+
+    // send each pair to quiet streams, so that both beats reach the slice back to back
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        push_interleaved(s, '{tbs[s][c].txns[0]});
+        push_loose_beat(s, c, 0, 1, 1);
+        exp_dropped[s]++;
+      end
+      for (int s = 0; s < NUM_SLICES; s++)
+        while (beat_q[s].size() > 0 || have_beat[s])
+          wait_cycles(1);
+      wait_cycles(30);
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int c = 0; c < CONTEXTS; c++)
+        wait_verdict_within(tbs[s][c].txns[0], 2000, "single-beat TB with a first beat behind it");
+    note($sformatf("[%0d] first beats right behind a single-beat TB dropped", cycle));
   endtask
 
   // DROPPED on slice 1 and ERRORS on slice 0 run past 0xFFFF at one beat a cycle, the
