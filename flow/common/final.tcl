@@ -41,3 +41,4 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
     > $reports/10_final_hold_fast.rpt
 report_clock_skew -setup > $reports/10_final_skew.rpt
 report_clock_skew -hold >> $reports/10_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_final_electrical.rpt

@@ -31,8 +31,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold at FF, then setup at SS, and legalize the new cells
+# Repair slew and capacitance on the routed wires, then hold at FF and setup at SS, and legalize
+# the new cells. The global-route stage repairs them on estimated wires only: on the slice of
+# f1064f0 a placement buffer drove 105 loads at 0.352 ns after routing.
 global_route -start_incremental -allow_congestion
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 tbr_repair_hold $::env(TBR_HOLD_MARGIN) 20
 set setup_options {}
 if {[info exists ::env(TBR_SETUP_REPAIR_OPTIONS)]} {
@@ -45,6 +48,8 @@ if {"-skip_buffering" in $setup_options} {
     lappend setup_options -skip_buffer_removal -skip_gate_cloning
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_options
+# Repair slew again on the nets that hold and setup repair loaded
+repair_design -slew_margin $::env(TBR_REPAIR_MARGIN) -cap_margin $::env(TBR_REPAIR_MARGIN)
 detailed_placement
 
 # Remove the wires of every net on a new, moved or resized cell, so that they are routed again
