@@ -91,6 +91,11 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[3]}]
 # time their scan_in pins as data inputs: scan_in[17] to slice 3 missed setup by 147 ps over its
 # 400 um from the west edge. The bench toggles every scan input in each cycle of its runs.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+# Leave the scan outputs out of setup in this mode, and keep their hold check. The tester samples
+# them only while scan_en is 1, which the shift mode times at 100 MHz, and in this mode they carry
+# the last flop of each chain to no function: scan_out[16] from slice 3 missed setup by 143 ps
+# over its 450 um to the west edge.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Slice outputs
 set tied_rdata {}
