@@ -42,8 +42,10 @@ export TBR_EDGE_MARGIN = 4.5
 export TBR_SOUTH_STRIP = 6.0
 # The strip carries every east-west wire of the top on M2, M4 and M6, and the staging SRAMs fill
 # 46.8 um of its height. At 58 um, global route still overflowed by 48,163 after ten congestion
-# iterations; at 70 um by 189, and at 76 um by 36, with the die 2.10 and 2.05 times as wide as tall.
-export TBR_NORTH_STRIP = 70.0
+# iterations. With the gather of d84971d and the 130 um channel, it overflowed by 4,721 at 70 um,
+# all of it round the east staging SRAM, and by 89 at 73 um, none of it in the strip. The strip
+# is held at 73 um (270 rows), since the die then stays within its 115,000 um2.
+export TBR_NORTH_STRIP = 73.0
 export TBR_MACRO_HALO = 1.0
 # The gather channel holds the staging write select, the W buffer of eight 256-bit beats and the W
 # register. Narrower, they spill round the SRAMs, and global route overflows over the west SRAM:
