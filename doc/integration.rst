@@ -2,7 +2,7 @@ Chalumeau-TBR integration notes
 ===============================
 
 Chalumeau-TBR is delivered to the chip as one hard macro, ``tbr_top``, 493.5
-by 229.77 um in ASAP7. It contains the four hardened slices (``tbr_slice``)
+by 232.74 um in ASAP7. It contains the four hardened slices (``tbr_slice``)
 and 24 SRAM macros, and it routes signals up to M7. Its behaviour at the
 ports is specified in the interface document, and its design in the
 specification. These notes list what you need to place it, connect it and
@@ -79,7 +79,7 @@ Pins
 
 Pins are placed by the top's floorplan script, on M5 on the north and south
 edges and on M4 on the west edge. The east edge has no pins. The die is
-493.5 by 229.77 um, the north strip spans y = 158.49 to 228.42 um and the
+493.5 by 232.74 um, the north strip spans y = 158.49 to 231.39 um and the
 row of slices y = 7.29 to 158.49 um.
 
 ==================  =========================================  ========================

@@ -508,9 +508,9 @@ Floorplan
 .. code-block:: text
 
    0                                                             493.5 um
-   +----------------------------------------------------------------+ 229.77
+   +----------------------------------------------------------------+ 232.74
    | reg port |       staging pair + gather     | queue  |   AXI,   |  north
-   | pins     |          (centre)               | SRAMs  |  descr.  |  69.93 um
+   | pins     |          (centre)               | SRAMs  |  descr.  |  72.9 um
    | (west)   |                                 |        | pins N   |
    +----------------------------------------------------------------+
    |  |          |  |          |  |          |  |          |        |
@@ -521,9 +521,9 @@ Floorplan
    |            decoder port buffers, decoder pins south            |  5.94 um
    +----------------------------------------------------------------+ 0
 
-The die is 493.5 by 229.77 um, 2.15 times as wide as tall. The four slices,
+The die is 493.5 by 232.74 um, 2.12 times as wide as tall. The four slices,
 112.05 by 151.2 um each, sit in a row with 11.93 um channels between them,
-so each slice lies directly above its decoder pins. A north strip 69.93 um
+so each slice lies directly above its decoder pins. A north strip 72.9 um
 tall holds the top's logic and SRAMs, and a south strip 5.94 um tall holds
 the top's buffers for the decoder ports. The channels and the band of the
 slices have no rows, and the south strip is fenced for the decoder ports'
@@ -547,8 +547,8 @@ slice pitch, 123.984 um         112.05 um plus the 12 um channel, rounded
                                 the channel is 11.93 um
 slice 0 origin, 4.752 um        the 4.5 um edge margin rounded up to 0.432 um
 die width, 493.5 um             2 x 4.752 + 3 x 123.984 + 112.05
-strips, 5.94 and 69.93 um       22 and 259 rows of 0.27 um
-die height, 229.77 um           1.35 + 5.94 + 151.2 + 69.93 + 1.35 (core
+strips, 5.94 and 72.9 um        22 and 270 rows of 0.27 um
+die height, 232.74 um           1.35 + 5.94 + 151.2 + 72.9 + 1.35 (core
                                 inset of five rows at each edge)
 ==============================  ============================================
 
@@ -559,8 +559,11 @@ in it on M2, M4 and M6, since the slices' views block M1 to M6, and the
 staging SRAMs fill 46.8 um of its height, where only M6 passes over them. A
 strip of 58 um, which kept the die 2.2 times as wide as tall, still
 overflowed global routing by 48,163 after ten congestion iterations, most of
-it round the staging SRAMs. At 70 um the overflow was 189, so the die is
-2.15 times as wide as tall, below the requirements' figure of about 2.2.
+it round the staging SRAMs. With the present gather, a 70 um strip still
+overflowed by 4,721 round the east staging SRAM, and a 73 um strip by 89,
+none of it in the strip. The strip is therefore 270 rows, the most that
+keeps the die within its 115,000 um2, and the die is 2.12 times as wide as
+tall, below the requirements' figure of about 2.2.
 Widening the die instead would add only empty margins beside the outer
 slices, since the slices and channels set its width.
 
@@ -733,11 +736,12 @@ registered halfway, so no segment is longer than about 93 um.
 
 The buses of two slices, about 640 wires, enter the gather from each side.
 They run east to west on the horizontal layers of the north strip, where M6
-offers about 1,090 tracks over the strip's 70 um and passes over the SRAMs,
-and M4 adds about 450 tracks below them. The buses therefore need about 60%
-of those tracks. The vertical part of each bus, from the slice's north pins
-into the strip, is short and can use M5, so the buses need little of the
-scarce M7. No level has been routed yet, so this estimate is not confirmed.
+offers about 1,140 tracks over the strip's 72.9 um and passes over the SRAMs,
+and M4 adds about 540 tracks below them. The buses alone need over half of
+the M6 tracks there, besides the gather's own wiring round the SRAMs, which
+is why the strip's height decides whether the top routes (see Floorplan).
+The vertical part of each bus, from the slice's north pins into the strip,
+is short and can use M5, so the buses need little of the scarce M7.
 
 Verdict latency
 ~~~~~~~~~~~~~~~
@@ -916,8 +920,8 @@ IR-drop split
 ~~~~~~~~~~~~~
 
 The 3% limit applies to a rail from the chip grid to a cell, and the drops of
-the two levels add. The SRAMs alone draw 120 mW on the die's 0.113 mm2,
-1.06 W/mm2. The grid was planned for about 1.8 W/mm2 with logic, and that
+the two levels add. The SRAMs alone draw 120 mW on the die's 0.115 mm2,
+1.04 W/mm2. The grid was planned for about 1.8 W/mm2 with logic, and that
 remains its design figure until a power analysis is run. The slice's grid
 spans 112.05 by 151.2 um from M1 to M6 and is fed along its M6 straps by
 the top grid, so its own drop is small. The top's grid carries the whole
