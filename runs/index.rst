@@ -312,6 +312,17 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 10:46  tbr_top    b96b4f6  glob. rt.  --        --      --         183       --     --      working-tree trial, gather channel
                                                                                             130 um, first route only; committed
                                                                                             as 6aeddec (2026-12-25-new-layout)
+12:58  tbr_top    e8d058f  glob. rt.  --        --      -71.7      4,721     --     --      trial, 70 um strip, 130 um channel,
+                                                                                            hold at the tree; round the east
+                                                                                            staging SRAM (2026-12-25-slice-
+                                                                                            outline-top-strip)
+13:28  tbr_slice  2762f90  final      -1.1      -0.002  +11.4      0         732    30,208  151.2 um tall, table under two VSS
+                                                                                            straps; slew repaired after route
+13:58  tbr_top    e8d058f  glob. rt.  --        --      -115.5     89        --     --      trial, 73 um strip, hold at the tree;
+                                                                                            committed as 32141e9
+14:50  tbr_slice  2762f90  sign-off   -1.1      -0.002  +11.4      --        --     30,203  SIGNOFF FAIL, --record: setup 2
+                                                                                            endpoints, port skew 95.6 ps; IR 0.505%,
+                                                                                            16,942 um2, 736 markers, 5 shorts
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of
