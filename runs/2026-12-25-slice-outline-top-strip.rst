@@ -226,3 +226,28 @@ The top
 
 Global route thus confirms the trial (82 against 89). The layout was still
 in its global-route stage when this record was written.
+
+Hold after the tree
+-------------------
+
+Every top tree of this session leaves hold misses after its repair (-45.1 ps
+with 3,838 delay cells in the layout above, -71.7 ps with 4,616 in the 70 um
+trial). The worst path of the 70 um trial shows the cause:
+
+.. code-block:: text
+
+   launch  u_gather.g_half[1].g_entry[1].data[18]   clock at 277.9 ps
+           core_clk_root_delay_1 .. clkbuf_1_0_1_core_clk, delaybuf_51, clkbuf_leaf_21,
+           u_gather.g_half[1].g_entry[1].u_gate.u_icg/GCLK at 217.4 ps, three buffers below it
+   capture u_gather.axi_wdata[12]/SI                 clock at 409.9 ps
+           core_clk_root_delay_1, delaybuf_52 .. delaybuf_57, clkbuf_regs_0 .. clkbuf_leaf_147
+   slack   -71.71 ps
+
+The tree builder hangs the clock gates on one tree and the ungated
+registers on another (``core_clk_regs``), and balances the two with delay
+buffers at the root of the register tree (``delaybuf_52`` to ``_57``). The
+registers behind the gates then arrive about 130 ps before their ungated
+neighbours, and scan links and gather paths between the two groups need
+delay cells. The root delay that sets the top's registers after the slices'
+clock pins (``core_clk_root_delay_*``) is common to both and does not cause
+it. No change was tried in this session.
