@@ -113,7 +113,9 @@ it signoff's mutation checks of each level (1,191 s for the slice and
 1,437 s for the top, side by side). That is over the project's aim of 20
 minutes. The workload run now simulates a 120,000-cycle window for every
 mutant, and more tests run than on `1f9a5bd` (1,332 s); the time was not
-split by cause.
+split by cause. A fresh clone of `98e5081` with an empty HOME passed its 8
+steps in 40 minutes on five cores (`CI_JOBS=4`) beside a layout run on the
+other ten, which says nothing about the time on an idle machine.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh checkout; a stage runs again only when the content of its
