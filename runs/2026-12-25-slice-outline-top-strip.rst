@@ -123,8 +123,13 @@ new. Setup misses by 1.1 ps, as the final stage showed. Port skew at SS is
 95.6 ps against 50 ps, on 31 of the 672 registers of port paths, led by the
 ring's write-data registers, where the slice of ``f1064f0`` passed. The
 project's layout figures agree: register skew is 130.1 ps (insertion 289.8
-to 420.0 ps), against 85.0 ps on ``f1064f0``. The cause was not traced in
-this session. The bench sequences of ``0dee1b6`` and ``3a0d92f`` catch control
+to 420.0 ps), against 85.0 ps on ``f1064f0``. A probe of the final
+database with its SPEF at SS found 40 register clock pins later than 380 ps.
+The worst hang on one leaf buffer, ``clkbuf_leaf_59_core_clk_regs``
+(BUFx8 at 85.3, 143.1 um), whose 20 sinks lie within 17 by 11 um of it but
+whose driver, ``clkbuf_4_15__f_core_clk_regs``, stands at 61.5, 126.6 um,
+41 um away. Its stage takes 130.7 ps against about 40 ps for the stages
+above it. No fix was tried in this session. The bench sequences of ``0dee1b6`` and ``3a0d92f`` catch control
 mutants 110 and 96, so the control draw rose from 16 to 18 of 20.
 
 The project's own checks on this slice: ``make scan-shift-slice`` passed (4
