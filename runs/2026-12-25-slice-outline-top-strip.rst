@@ -229,8 +229,30 @@ The top
              pins over their slew limit: 18 (clock pins limited to 60 ps)
    8_grt     Total ... 4 /  5 / 82   (M4 48, M5 16, M3 13, M6 4, M2 1)
 
-Global route thus confirms the trial (82 against 89). The layout was still
-in its global-route stage when this record was written.
+Global route thus confirms the trial (82 against 89). The global-route
+stage then repaired 73 slew violations, setup (997 endpoints, from
+-88.6 ps to -41.9 ps on global-route parasitics) and hold (88 delay cells),
+and routed the moved nets again:
+
+.. code-block:: text
+
+   8_grt     worst max slack at slow: -76.6 ps, total negative -2252.2 ps
+             worst min slack at fast: -7.2 ps, total negative -27.8 ps
+             Total wirelength: 979287 um
+
+The worst setup paths after the stage:
+
+.. code-block:: text
+
+   -76.65  u_gather.g_slice[0].u_slice.head_sel[0]  to the even staging SRAM's pins
+   -41.91  dec3_valid to u_slice3 (also dec1 -40.3, dec2 -40.0, dec0 -25.6)
+   -27.07  axi_wready to u_gather.axi_wdata[80]  (the W register's load enable)
+   -20.20  u_axi_write.order_rptr[1] to the odd staging SRAM's pins
+
+These are the top's timing work after this layout: the slice-0 write select
+into the even staging SRAM, the decoder valid into each slice, the W
+register's load from ``axi_wready`` across 256 flops, and the staging read
+select.
 
 Hold after the tree
 -------------------
@@ -255,4 +277,14 @@ registers behind the gates then arrive about 130 ps before their ungated
 neighbours, and scan links and gather paths between the two groups need
 delay cells. The root delay that sets the top's registers after the slices'
 clock pins (``core_clk_root_delay_*``) is common to both and does not cause
-it. No change was tried in this session.
+it.
+
+One change was tried: the tree stage of the layout above again from its
+stitched database, in a build folder of its own at four threads on cores 0
+to 3, with ``-balance_levels`` added to the tree builder's options. The
+builder answered ``[WARNING CTS-0132] -balance_levels is obsolete.``, and
+the stage ended exactly as the layout's own at ten threads: 3,838 delay
+cells, +0.9 ps setup, -45.1 ps hold. So the option does nothing in this
+OpenROAD, and the tree stage gives the same result at four and at ten
+threads. A fix would have to set the gated subtrees' delay after the
+builder, as the flow already does for the slices' clock pins.
