@@ -129,7 +129,15 @@ The worst hang on one leaf buffer, ``clkbuf_leaf_59_core_clk_regs``
 (BUFx8 at 85.3, 143.1 um), whose 20 sinks lie within 17 by 11 um of it but
 whose driver, ``clkbuf_4_15__f_core_clk_regs``, stands at 61.5, 126.6 um,
 41 um away. Its stage takes 130.7 ps against about 40 ps for the stages
-above it. No fix was tried in this session. The bench sequences of ``0dee1b6`` and ``3a0d92f`` catch control
+above it. The tree stage pulls a leaf buffer to the mean of its registers
+when it stands more than 20 um from them (50 leaves on this slice), which
+leaves its input wire long. Two trials of the slice's tree stage, in a
+build folder of their own at four threads, added ``repair_clock_nets``
+after that pull. With its default maximum wire length (173 um) it changed
+nothing (hold skew -164.7 ps, as in the layout). With 25 um it inserted 301
+buffers in 134 clock nets, and the hold skew grew to -227.0 ps with
+insertion up to 546.7 ps, so neither was kept. A fix has to place the
+pulled leaf's driver as well, or limit the pull. The bench sequences of ``0dee1b6`` and ``3a0d92f`` catch control
 mutants 110 and 96, so the control draw rose from 16 to 18 of 20.
 
 The project's own checks on this slice: ``make scan-shift-slice`` passed (4
