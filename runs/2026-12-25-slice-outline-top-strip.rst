@@ -262,6 +262,40 @@ into the even staging SRAM, the decoder valid into each slice, the W
 register's load from ``axi_wready`` across 256 flops, and the staging read
 select.
 
+The layout then ran to GDS, 13:58 to 17:09 UTC in all:
+
+.. code-block:: text
+
+   9_route   [INFO DRT-0199]   Number of violations = 472.     (seventh pass)
+             [INFO ANT-0002] Found 0 net violations.
+   9_repair  before repair, worst max slack at slow: -88.0 ps
+             before repair, worst min slack at fast: -22.8 ps
+             [INFO RSZ-0038] Inserted 233 buffers in 211 nets.
+             [INFO RSZ-0032] Inserted 746 hold buffers.
+             setup repair (sizing and pin swaps) final WNS -43.039 ps, u_slice2/dec_valid
+             [INFO RSZ-0034] Found 53 slew violations.   (second call, none repaired)
+             routing 3335 nets again
+             [INFO DRT-0199]   Number of violations = 115.
+   10_final  worst max slack at slow: -73.7 ps, total negative -9773.7 ps
+             worst min slack at fast: -5.1 ps, total negative -15.3 ps
+
+The first global route with so little overflow gave the top its cleanest
+detailed route so far: 472 violations after the route stage and 115 after
+the repair stage's route, against 739 on ``13c88a4``. Timing did not
+follow. The repair stage ended at -43.0 ps on the route's parasitics, and
+the route of its 3,335 touched nets took it to -73.7 ps (TNS -9.77 ns),
+led by ``u_axi_write.order_rptr[0]`` into the odd staging SRAM's pins. The
+final stage's electrical report lists 135 pins over 0.32 ns, up to
+0.532 ns. The second slew repair found 53 nets and changed none of them,
+and the new route made the rest. Both need their own fix in the next
+layout: the staging read select and the other paths above in RTL or
+placement, and a slew repair that can act on the top's routed nets.
+
+.. figure:: tbr_top_route_strip.png
+
+   The routed top of ``32141e9`` on the slice of ``2762f90``: the four
+   slices under the 73 um north strip, with the M7 blockage stripes.
+
 Hold after the tree
 -------------------
 

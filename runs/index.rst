@@ -330,6 +330,10 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             staging SRAM, decoder valid, W load
 16:18  tbr_top    32141e9  tree       +0.9      0       -45.1      --        --     --      same tree with -balance_levels at four
                                                                                             threads: obsolete option, same result
+16:28  tbr_top    32141e9  det. rt.   --        --      --         82        472    --      seven passes; 0 antenna violations
+17:09  tbr_top    32141e9  final      -73.7     -9.774  -5.1       --        115    --      repair from -88.0 ps, 3,335 nets routed
+                                                                                            again; 135 pins over slew
+                                                                                            (2026-12-25-slice-outline-top-strip)
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

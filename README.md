@@ -9,10 +9,10 @@ layer 2. It is built in ASAP7 at 1.0 GHz as four identical hardened slices
 (`tbr_slice`, one per decoder) under a top (`tbr_top`) that holds the
 descriptor scheduler, the DMA gather and the register port.
 
-![tbr_top routed (commit 13c88a4): four slices in a row under the 70 um north strip, with the M7 blockage stripes drawn over the die](runs/tbr_top_route.png)
+![tbr_top routed (commit 32141e9, on the slice of 2762f90): four slices in a row under the 73 um north strip, with the M7 blockage stripes drawn over the die](runs/tbr_top_route_strip.png)
 
-The design is not signed off. Both levels are being laid out again for a
-set of functional mends: the readies in reset, the queue's count, a
+The design is not signed off. Both levels were laid out again for a set
+of functional mends: the readies in reset, the queue's count, a
 register read across a core reset, the DMA gather's beat buffers and an arm
 that meets its context's completion (runs/2026-12-25-new-layout.rst). The
 slice of `2762f90` is 151.2 um tall, within its area goal, and is routed to
@@ -23,8 +23,12 @@ mutant bars. It misses setup by 1.1 ps on two endpoints and port skew
 (95.6 ps against 50 ps), and, as before, routing, DRC and LVS at the slot
 table's pin edge (runs/2026-12-25-slice-outline-top-strip.rst). The top's
 north strip is now 73 um, where a trial's global route overflowed by 89
-against 4,721 at 70 um. Its layout on this slice had not finished when
-this was written, so its figures below still come from `13c88a4`
+against 4,721 at 70 um. The top of `32141e9` on that slice is routed to
+GDS under make with 115 router violations, its fewest so far, but it
+misses setup by 73.7 ps (TNS -9.77 ns, the staging SRAMs' read select
+first), hold by 5.1 ps and slew on 135 pins in the flow's own final
+report. Its whole sign-off run had not finished when this was written, so
+the top's sign-off figures below still come from `13c88a4`
 (runs/2026-12-24-top-repair-access.rst). Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
 [runs/index.rst](runs/index.rst) keeps the history of the runs.
@@ -58,14 +62,14 @@ top's RTL has changed since `13c88a4`. Function figures name their commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response; flat timing across both levels -150.2 ps (runs/2026-12-24-top-repair-access.rst) | open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top of 32141e9: -73.7 ps (TNS -9.77 ns) in the flow's final report, u_axi_write.order_rptr[0] into the odd staging SRAM; top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response; flat timing across both levels -150.2 ps (runs/2026-12-24-top-repair-access.rst) | open |
 | Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.4 ps in signoff's whole run on 2762f90, both modes; top -2.7 ps (3 endpoints, u_reg_block.acc_addr[1] to op_addr[8]) in both modes on 13c88a4; flat timing across both levels -18.7 ps (168 endpoints, decoder inputs into the slices) (runs/2026-12-24-top-repair-access.rst) | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's sdc, constrained, exceptions and crossings checks pass on the slice of 2762f90 and on the top of 13c88a4 (crossings with `--only crossings` after the scan inputs' entry); the register port's crossing reasons were corrected for b96b4f6's RTL and not yet run on a top layout | met on the layouts run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | slowest slice 490.0 at the worst of seeds 1 to 12 (seed 5), each over at least 120,000 cycles (`make sustained` on c0b2942, runs/2026-12-25-sustained-window.rst) | met, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
 | Slice utilization | 46% routed | 46.3% on the routed slice of 2762f90 (`make layout-figures-slice`: 4,946 of 10,672 um2) | met |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
-| Die shape and area | about 2.2 : 1; slice at most 16,950 um2, top at most 115,000 um2 | slice 112.05 x 151.2 um, 16,942 um2 (2762f90, signoff's goal passes); top floorplan 493.5 x 232.74 um (2.12 : 1), 114,859 um2 since 32141e9, not yet signed off; the top of 13c88a4 was 493.5 x 234.9 um, 115,924 um2. A 58 um strip gave 2.21 : 1 and overflowed global route by 48,163 (runs/2026-12-21-top-strip-height.rst), and 70 um overflowed by 4,721 with the present gather (runs/2026-12-25-slice-outline-top-strip.rst) | slice met; top area met in the floorplan; shape below 2.2 to give the north strip room to route |
+| Die shape and area | about 2.2 : 1; slice at most 16,950 um2, top at most 115,000 um2 | slice 112.05 x 151.2 um, 16,942 um2 (2762f90, signoff's goal passes); top 493.5 x 232.74 um (2.12 : 1), 114,859 um2, routed to GDS on 32141e9; the top of 13c88a4 was 493.5 x 234.9 um, 115,924 um2. A 58 um strip gave 2.21 : 1 and overflowed global route by 48,163 (runs/2026-12-21-top-strip-height.rst), and 70 um overflowed by 4,721 with the present gather (runs/2026-12-25-slice-outline-top-strip.rst) | slice met; top area met in the layout, sign-off pending; shape below 2.2 to give the north strip room to route |
 | Slew, capacitance, fanout | slew at most 0.32 ns, clock slew at most 60 ps | slice of 2762f90: signoff's electrical check passes, clock slew passes, port skew 95.6 ps at SS against 50 ps (31 of 672 port registers); top of 13c88a4: slew over on 397 pins, clock slew 138.1 ps before the tree stage's bound was in picoseconds | slice slew met; port skew and top open |
 | Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width, and no top signal wire lies in a stripe (`make layout-figures-top` on 13c88a4); the slice routes on M2 to M6 | met |
 | SLVT share | <= 32% per level | slice 7.7% of routed cells (2762f90), top 6.4% of routed cells (13c88a4) | met |
@@ -80,7 +84,7 @@ top's RTL has changed since `13c88a4`. Function figures name their commit.
 | Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 17 of 20 in control (13c88a4; 16 of 20 on 210f843) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 26 of 30 and 18 of 20 in control in the whole run on the slice of 2762f90, with the bench of 3a0d92f, which catches control mutants 96 and 110; survivors 0, 12, 13 and 18 of the main draw and 90 and 107 of the control draw show at no port of the top under legal inputs, by reading of the RTL (runs/2026-12-25-slice-outline-top-strip.rst) | met |
 | Bench on netlists | every run passes | slice: signoff's gatesim passes 24 of 24 items on the synthesized and final netlists of 2762f90; top: 24 of 24 on the final netlist of 13c88a4 | met |
-| Routing, DRC, LVS | clean | slice of 2762f90: 732 router violations after the repair stage (736 in signoff's count), 5 DRC rules broken in the windows drawn, 5 LVS shorts, all at the slot table's pin edge; top of 13c88a4 (90 um gather channel since 26d48dc): first global route 57 overflow, 739 router violations after seven passes (725 in signoff's count, 718 in one box below the west staging SRAM), 135 DRC faults of 7 rules in the windows drawn and 81 LVS shorts at those faults (runs/2026-12-24-top-repair-access.rst) | open |
+| Routing, DRC, LVS | clean | slice of 2762f90: 732 router violations after the repair stage (736 in signoff's count), 5 DRC rules broken in the windows drawn, 5 LVS shorts, all at the slot table's pin edge; top of 32141e9: global route overflow 82, 472 router violations after the route stage and 115 after the repair stage (runs/2026-12-25-slice-outline-top-strip.rst); top of 13c88a4 (90 um gather channel since 26d48dc): first global route 57 overflow, 739 router violations after seven passes (725 in signoff's count, 718 in one box below the west staging SRAM), 135 DRC faults of 7 rules in the windows drawn and 81 LVS shorts at those faults (runs/2026-12-24-top-repair-access.rst) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
