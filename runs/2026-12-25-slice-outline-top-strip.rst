@@ -85,6 +85,10 @@ working tree before it was committed). Synthesis was unchanged from
                 [INFO DRT-0199]   Number of violations = 732.
    10_final     worst max slack at slow: -1.1 ps    worst min slack at fast: 11.4 ps
 
+.. figure:: tbr_slice_route_outline.png
+
+   The routed slice of ``2762f90``, 112.05 by 151.2 um.
+
 The final stage's electrical report lists no violator. The repair stage's
 setup repair ended at +0.57 ps on the route's parasitics, and the route of
 its 171 touched nets cost 1.7 ps on two endpoints, so setup misses by
