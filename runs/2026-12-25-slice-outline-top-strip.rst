@@ -295,6 +295,18 @@ and the new route made the rest. Both need their own fix in the next
 layout: the staging read select and the other paths above in RTL or
 placement, and a slew repair that can act on the top's routed nets.
 
+The project's own checks on this top: ``make scan-shift-top`` with the
+slices as chain models of their traced lengths passed (20 chains, 40,864
+flops, 0 mismatches), and ``make flat-timing`` on both levels' final
+netlists and signoff's SPEF failed as the layout does:
+
+.. code-block:: text
+
+   FLAT func SS setup FAIL: worst -73.7 ps, total -8475.8 ps, 239 endpoints failing: negative setup slack
+   FLAT func FF hold FAIL: worst -6.5 ps, total -94.9 ps, 46 endpoints failing: negative hold slack
+   FLAT shift SS setup PASS: worst 485.2 ps, total 0.0 ps, 0 endpoints failing
+   FLAT shift FF hold FAIL: worst -6.5 ps, total -94.9 ps, 46 endpoints failing: negative hold slack
+
 .. figure:: tbr_top_route_strip.png
 
    The routed top of ``32141e9`` on the slice of ``2762f90``: the four

@@ -62,8 +62,8 @@ top's RTL has changed since `13c88a4`. Function figures name their commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top of 32141e9: -73.7 ps (TNS -9.77 ns) in the flow's final report, u_axi_write.order_rptr[0] into the odd staging SRAM; top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response; flat timing across both levels -150.2 ps (runs/2026-12-24-top-repair-access.rst) | open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.4 ps in signoff's whole run on 2762f90, both modes; top -2.7 ps (3 endpoints, u_reg_block.acc_addr[1] to op_addr[8]) in both modes on 13c88a4; flat timing across both levels -18.7 ps (168 endpoints, decoder inputs into the slices) (runs/2026-12-24-top-repair-access.rst) | slice met, top open |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top of 32141e9: -73.7 ps (TNS -9.77 ns) in the flow's final report, u_axi_write.order_rptr[0] into the odd staging SRAM; top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response; flat timing across both levels of 32141e9 and 2762f90 -73.7 ps (239 endpoints) | open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.4 ps in signoff's whole run on 2762f90, both modes; top -2.7 ps (3 endpoints, u_reg_block.acc_addr[1] to op_addr[8]) in both modes on 13c88a4; flat timing across both levels of 32141e9 and 2762f90 -6.5 ps (46 endpoints) | slice met, top open |
 | reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's sdc, constrained, exceptions and crossings checks pass on the slice of 2762f90 and on the top of 13c88a4 (crossings with `--only crossings` after the scan inputs' entry); the register port's crossing reasons were corrected for b96b4f6's RTL and not yet run on a top layout | met on the layouts run |
 | Sustained input rate | >= 490 beats per 1,000 cycles | slowest slice 490.0 at the worst of seeds 1 to 12 (seed 5), each over at least 120,000 cycles (`make sustained` on c0b2942, runs/2026-12-25-sustained-window.rst) | met, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
@@ -77,7 +77,7 @@ top's RTL has changed since `13c88a4`. Function figures name their commit.
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,203 synthesized cells at NUM_CONTEXTS = 6 (2762f90; 31,211 placed on 10d6ed6) | measured size, above plan |
 | Top's own logic | about 15,000 cells, 48,000 as corrected at RTL freeze | 50,362 synthesized (`tbr_top` alone, b96b4f6), within signoff's size limit of 72,000; 75,534 routed with the tree and delay cells (13c88a4) | measured size, above plan |
 | Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 on 10d6ed6 + 55,547 on 13c88a4) and 24 SRAMs | measured size, above plan |
-| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 to 1,409 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through the routed slice of 2762f90 (`make scan-shift-slice`, 4 chains, 5,634 flops, PASS) and through all 20 chains of the routed top of 13c88a4 with four routed slice netlists (`make scan-shift-top`, 40,245 flops, PASS) | met |
+| Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 to 1,409 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through the routed slice of 2762f90 (`make scan-shift-slice`, 4 chains, 5,634 flops, PASS) and through all 20 chains of the routed top of 32141e9 with the slices as chain models of their traced lengths (`make scan-shift-top SCAN_SHIFT_TOP_OPTIONS='--block-model tbr_slice'`, 40,864 flops, PASS; with four routed slice netlists on 13c88a4) | met |
 | No control output unknown after reset | four-state simulation | slice and top pass on the RTL of 71ccad2, the same as b96b4f6's (`make fourstate`) | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs on 3a0d92f (`make bench`), and signoff's bench on the slice of 2762f90 | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
