@@ -307,6 +307,38 @@ netlists and signoff's SPEF failed as the layout does:
    FLAT shift SS setup PASS: worst 485.2 ps, total 0.0 ps, 0 endpoints failing
    FLAT shift FF hold FAIL: worst -6.5 ps, total -94.9 ps, 46 endpoints failing: negative hold slack
 
+A whole sign-off run of this top with ``--record`` on cores 0 to 12
+(``-j 12``, 17:21 to 18:07 UTC), with the slice's run of this session in
+the same build folder, gave SIGNOFF FAIL with 20 passing groups:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.073724 ns (at least 0), u_axi_write.order_rptr[0]$_SDFFE_PN0P_/QN to
+           u_gather.u_staging_odd.u_macro/wd_in[169]; 239 of 38271 endpoints miss, by 8.476 ns in all
+           fail hold/func/SS: -0.020418 ns (at least 0), scan_in[1] to
+           u_gather.g_slice[1].u_slice.g_parity[0].g_beat[1].high_word[116]$_DFF_P_/SI; 2 of 38289 endpoints miss
+   OPEN  electrical   7 of 13 items passed   (slew: 135 pins over at SS, worst _77245_/B 0.5321 ns)
+   OPEN  clocks       14 of 16 items passed  (clock slew 222.15 ps at TT on 39 of 18328 pins; port skew passes)
+   OPEN  ir           0 of 2 items passed    (VDD 5.5147 %, VSS 5.1484 %, at most 2.25)
+   OPEN  routing      3 of 20 items passed   (114 markers, 31 shorts)
+   OPEN  drc          3 of 7 items passed    (M4.AUX.3 2, M4.S.1 6, M4.S.2 4, V4.S.1-2-3 1)
+   OPEN  lvs          6 of 7 items passed    (18 shorts)
+   OPEN  levels       0 of 1 items passed    (the slice's run says FAIL)
+   FAIL  goals        3 of 4 items passed
+           fail pending/*: nothing fails under the pending row tbr_top:goals: remove the row
+   PASS  mutants      2 of 2 items passed    (all 28 of 30, control 16 of 20)
+   figures: ... die_area_um2=1.1486e+05 ... power_mw=246.63 ... setup_slack_ns=-0.073724 hold_slack_ns=-0.020418
+
+The die-area goal passes, so its pending row is removed. The routing
+markers, DRC faults and LVS shorts fell to 114, 13 and 18 (725, 135 and 81
+on ``13c88a4``) and lie mostly at x = 163 to 175 um, y = 165 to 178 um,
+below the west staging SRAM. ``make layout-figures-top`` passes the
+channels (11.934 um), the M7 blockages (33.54%, no signal wire in a
+stripe) and SLVT (6.2%), reports register skew of 220.9 ps (insertion 540.3
+to 761.1 ps) and fails the IR split (5.515% against 2.25%, 6.019% added
+against 3%).
+
 .. figure:: tbr_top_route_strip.png
 
    The routed top of ``32141e9`` on the slice of ``2762f90``: the four

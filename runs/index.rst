@@ -334,6 +334,8 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
 17:09  tbr_top    32141e9  final      -73.7     -9.774  -5.1       --        115    --      repair from -88.0 ps, 3,335 nets routed
                                                                                             again; 135 pins over slew
                                                                                             (2026-12-25-slice-outline-top-strip)
+18:07  tbr_top    32141e9  sign-off   -73.7     -8.476  -20.4      --        13     72,811  SIGNOFF FAIL, --record: 114 markers,
+                                                                                            18 shorts, IR 5.51%, slew 135 pins
 =====  =========  =======  =========  ========  ======  =========  ========  =====  ======  ========================================
 
 TNS is in ns. For a run that stopped in detailed routing, slack is that of

@@ -13,18 +13,18 @@ tbr_slice,setup_slack_ns,-0.00112
 tbr_slice,synth_cells,30203
 tbr_slice,timed_endpoints,24279
 tbr_slice,wire_length_um,276904
-tbr_top,bench_sustained_beats_per_kcycle,490
+tbr_top,bench_sustained_beats_per_kcycle,491
 tbr_top,bench_verdict_latency_cycles,10
-tbr_top,cell_area_um2,12557.9
-tbr_top,core_area_um2,113890
-tbr_top,die_area_um2,115925
-tbr_top,excepted_endpoints,320
-tbr_top,exceptions,17
-tbr_top,hold_slack_ns,-0.002692
+tbr_top,cell_area_um2,12808.7
+tbr_top,core_area_um2,112830
+tbr_top,die_area_um2,114859
+tbr_top,excepted_endpoints,340
+tbr_top,exceptions,18
+tbr_top,hold_slack_ns,-0.020418
 tbr_top,max_delays_ns,1
 tbr_top,period_ns,1
-tbr_top,power_mw,242.476
-tbr_top,setup_slack_ns,-0.150173
-tbr_top,synth_cells,48572
-tbr_top,timed_endpoints,74958
-tbr_top,wire_length_um,805342
+tbr_top,power_mw,246.627
+tbr_top,setup_slack_ns,-0.073724
+tbr_top,synth_cells,50362
+tbr_top,timed_endpoints,77426
+tbr_top,wire_length_um,845042

@@ -24,12 +24,12 @@ mutant bars. It misses setup by 1.1 ps on two endpoints and port skew
 table's pin edge (runs/2026-12-25-slice-outline-top-strip.rst). The top's
 north strip is now 73 um, where a trial's global route overflowed by 89
 against 4,721 at 70 um. The top of `32141e9` on that slice is routed to
-GDS under make with 115 router violations, its fewest so far, but it
-misses setup by 73.7 ps (TNS -9.77 ns, the staging SRAMs' read select
-first), hold by 5.1 ps and slew on 135 pins in the flow's own final
-report. Its whole sign-off run had not finished when this was written, so
-the top's sign-off figures below still come from `13c88a4`
-(runs/2026-12-24-top-repair-access.rst). Every open item stands in
+GDS under make with 115 router violations, its fewest so far, and went
+through signoff's whole run: it meets its die-area goal, crossings,
+equivalence, the bench, gate-level simulation and its mutant bars, but
+misses setup by 73.7 ps (the staging SRAMs' read select first), hold by
+20.4 ps, slew on 135 pins, clock slew, its IR share (5.51% against 2.25%),
+and routing, DRC and LVS below the west staging SRAM. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
 [runs/index.rst](runs/index.rst) keeps the history of the runs.
 
@@ -53,38 +53,36 @@ and the register map.
 Slice figures come from the slice of commit `2762f90`, laid out under make
 and run through signoff's whole run with `--record` and the project's own
 checks on 2026-12-25 (runs/2026-12-25-slice-outline-top-strip.rst). Top figures come
-from the top flow of commit `13c88a4` on the routed views of the slice of
-`10d6ed6`, to GDS under make, from signoff's whole run with `--record` and
-from the project's own checks on it, all on 2026-12-24
-(runs/2026-12-24-top-repair-access.rst), and where a row names an earlier
-commit, from that commit's runs ([runs/index.rst](runs/index.rst)). The
-top's RTL has changed since `13c88a4`. Function figures name their commit.
+from the top flow of commit `32141e9` on the routed views of that slice, to
+GDS under make, from signoff's whole run with `--record` and from the
+project's own checks on it, on the same day, and where a row names an
+earlier commit, from that commit's runs ([runs/index.rst](runs/index.rst)). Function figures name their commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top of 32141e9: -73.7 ps (TNS -9.77 ns) in the flow's final report, u_axi_write.order_rptr[0] into the odd staging SRAM; top: -150.2 ps in signoff's whole run on 13c88a4 (65 endpoints, TNS -1.166 ns), the worst u_queue.count[5] into the queue SRAMs' write data, then the W register and the AXI response; flat timing across both levels of 32141e9 and 2762f90 -73.7 ps (239 endpoints) | open |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.4 ps in signoff's whole run on 2762f90, both modes; top -2.7 ps (3 endpoints, u_reg_block.acc_addr[1] to op_addr[8]) in both modes on 13c88a4; flat timing across both levels of 32141e9 and 2762f90 -6.5 ps (46 endpoints) | slice met, top open |
-| reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's sdc, constrained, exceptions and crossings checks pass on the slice of 2762f90 and on the top of 13c88a4 (crossings with `--only crossings` after the scan inputs' entry); the register port's crossing reasons were corrected for b96b4f6's RTL and not yet run on a top layout | met on the layouts run |
+| core_clk setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 at sign-off | slice: -1.1 ps in signoff's whole run on 2762f90 (2 endpoints, u_classifier.entry[1][12] to u_packer.rotated[83]; +1.3 ps on f1064f0); top: -73.7 ps in signoff's whole run on 32141e9 (239 endpoints, TNS 8.476 ns), u_axi_write.order_rptr[0] into the odd staging SRAM; flat timing across both levels -73.7 ps (runs/2026-12-25-slice-outline-top-strip.rst) | open |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | slice +11.4 ps in signoff's whole run on 2762f90, both modes; top -20.4 ps at SS (2 endpoints, scan_in[1] into the gather) and -5.1 ps at FF (8 endpoints) in both modes on 32141e9; flat timing across both levels -6.5 ps at FF (46 endpoints) | slice met, top open |
+| reg_clk 250 MHz, asynchronous | crossings bounded and listed | signoff's sdc, constrained, exceptions and crossings checks pass on the slice of 2762f90 and on the top of 32141e9 | met |
 | Sustained input rate | >= 490 beats per 1,000 cycles | slowest slice 490.0 at the worst of seeds 1 to 12 (seed 5), each over at least 120,000 cycles (`make sustained` on c0b2942, runs/2026-12-25-sustained-window.rst) | met, no margin |
 | Verdict latency | <= 13 cycles | at most 11 over 36 runs (seeds 1 to 3) | met in simulation |
 | Slice utilization | 46% routed | 46.3% on the routed slice of 2762f90 (`make layout-figures-slice`: 4,946 of 10,672 um2) | met |
 | Channels between slices | <= 12 um | 11.93 um | met in the floorplan |
-| Die shape and area | about 2.2 : 1; slice at most 16,950 um2, top at most 115,000 um2 | slice 112.05 x 151.2 um, 16,942 um2 (2762f90, signoff's goal passes); top 493.5 x 232.74 um (2.12 : 1), 114,859 um2, routed to GDS on 32141e9; the top of 13c88a4 was 493.5 x 234.9 um, 115,924 um2. A 58 um strip gave 2.21 : 1 and overflowed global route by 48,163 (runs/2026-12-21-top-strip-height.rst), and 70 um overflowed by 4,721 with the present gather (runs/2026-12-25-slice-outline-top-strip.rst) | slice met; top area met in the layout, sign-off pending; shape below 2.2 to give the north strip room to route |
-| Slew, capacitance, fanout | slew at most 0.32 ns, clock slew at most 60 ps | slice of 2762f90: signoff's electrical check passes, clock slew passes, port skew 95.6 ps at SS against 50 ps (31 of 672 port registers); top of 13c88a4: slew over on 397 pins, clock slew 138.1 ps before the tree stage's bound was in picoseconds | slice slew met; port skew and top open |
-| Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width, and no top signal wire lies in a stripe (`make layout-figures-top` on 13c88a4); the slice routes on M2 to M6 | met |
-| SLVT share | <= 32% per level | slice 7.7% of routed cells (2762f90), top 6.4% of routed cells (13c88a4) | met |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.505% (2762f90, signoff's ir check and `make layout-figures-slice`); top VDD 5.40% at u_slice1 and VSS 5.12% at u_slice0 (13c88a4), 6.62% added (runs/2026-12-24-top-repair-access.rst) | slice met, top open |
+| Die shape and area | about 2.2 : 1; slice at most 16,950 um2, top at most 115,000 um2 | slice 112.05 x 151.2 um, 16,942 um2 (2762f90, signoff's goal passes); top 493.5 x 232.74 um (2.12 : 1), 114,859 um2 (32141e9, signoff's goal passes); the top of 13c88a4 was 493.5 x 234.9 um, 115,924 um2. A 58 um strip gave 2.21 : 1 and overflowed global route by 48,163 (runs/2026-12-21-top-strip-height.rst), and 70 um overflowed by 4,721 with the present gather (runs/2026-12-25-slice-outline-top-strip.rst) | areas met; shape below 2.2 to give the north strip room to route |
+| Slew, capacitance, fanout | slew at most 0.32 ns, clock slew at most 60 ps | slice of 2762f90: signoff's electrical check passes, clock slew passes, port skew 95.6 ps at SS against 50 ps (31 of 672 port registers); top of 32141e9: slew over on 135 pins (worst 0.532 ns), clock slew 222.2 ps at TT on 39 pins, port skew passes | slice slew met; slice port skew and top open |
+| Routing layers | slice M6, top M7, a third of M7 free | M7 stripes 8 um wide at 24 um pitch cover 33.54% of the die's width, and no top signal wire lies in a stripe (`make layout-figures-top` on 32141e9); the slice routes on M2 to M6 | met |
+| SLVT share | <= 32% per level | slice 7.7% of routed cells (2762f90), top 6.2% of routed cells (32141e9) | met |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.505% (2762f90, signoff's ir check and `make layout-figures-slice`); top VDD 5.51% at u_slice1 and VSS 5.15% at u_slice0 (32141e9), 6.02% added (runs/2026-12-25-slice-outline-top-strip.rst) | slice met, top open |
 | Slice size, NUM_CONTEXTS 6 to 12 | about 24,000 cells | 30,203 synthesized cells at NUM_CONTEXTS = 6 (2762f90; 31,211 placed on 10d6ed6) | measured size, above plan |
-| Top's own logic | about 15,000 cells, 48,000 as corrected at RTL freeze | 50,362 synthesized (`tbr_top` alone, b96b4f6), within signoff's size limit of 72,000; 75,534 routed with the tree and delay cells (13c88a4) | measured size, above plan |
-| Whole design | about 111,000 placed cells and 24 SRAMs | 180,391 placed cells (4 x 31,211 on 10d6ed6 + 55,547 on 13c88a4) and 24 SRAMs | measured size, above plan |
+| Top's own logic | about 15,000 cells, 48,000 as corrected at RTL freeze | 50,362 synthesized (`tbr_top` alone, 32141e9), within signoff's size limit of 72,000; 72,811 routed with the tree and delay cells (32141e9) | measured size, above plan |
+| Whole design | about 111,000 placed cells and 24 SRAMs | 199,191 routed standard cells (4 x 31,595 on 2762f90 + 72,811 on 32141e9, by the project's layout figures) and 24 SRAMs | measured size, above plan |
 | Scan | full scan, chains per domain, shift simulated | slice 4 chains of 1,405 to 1,409 flops; top 3 core_clk chains and 1 reg_clk chain; shift simulated through the routed slice of 2762f90 (`make scan-shift-slice`, 4 chains, 5,634 flops, PASS) and through all 20 chains of the routed top of 32141e9 with the slices as chain models of their traced lengths (`make scan-shift-top SCAN_SHIFT_TOP_OPTIONS='--block-model tbr_slice'`, 40,864 flops, PASS; with four routed slice netlists on 13c88a4) | met |
 | No control output unknown after reset | four-state simulation | slice and top pass on the RTL of 71ccad2, the same as b96b4f6's (`make fourstate`) | met in RTL simulation |
 | Bench, both levels | every run passes | 12 of 12 runs on 3a0d92f (`make bench`), and signoff's bench on the slice of 2762f90 | met |
 | Coverage | 90% of lines and branches | top 99.90% and 99.61% (210f843), slice 100% and 100% (1663679) | met, in CI |
-| Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 17 of 20 in control (13c88a4; 16 of 20 on 210f843) | met |
+| Mutants, tbr_top draw | 26 of 30; 14 of 20 in control | 28 of 30; 16 of 20 in control in the whole run on 32141e9 (17 of 20 on 13c88a4) | met |
 | Mutants, tbr_slice draw | 26 of 30; 14 of 20 in control | 26 of 30 and 18 of 20 in control in the whole run on the slice of 2762f90, with the bench of 3a0d92f, which catches control mutants 96 and 110; survivors 0, 12, 13 and 18 of the main draw and 90 and 107 of the control draw show at no port of the top under legal inputs, by reading of the RTL (runs/2026-12-25-slice-outline-top-strip.rst) | met |
-| Bench on netlists | every run passes | slice: signoff's gatesim passes 24 of 24 items on the synthesized and final netlists of 2762f90; top: 24 of 24 on the final netlist of 13c88a4 | met |
-| Routing, DRC, LVS | clean | slice of 2762f90: 732 router violations after the repair stage (736 in signoff's count), 5 DRC rules broken in the windows drawn, 5 LVS shorts, all at the slot table's pin edge; top of 32141e9: global route overflow 82, 472 router violations after the route stage and 115 after the repair stage (runs/2026-12-25-slice-outline-top-strip.rst); top of 13c88a4 (90 um gather channel since 26d48dc): first global route 57 overflow, 739 router violations after seven passes (725 in signoff's count, 718 in one box below the west staging SRAM), 135 DRC faults of 7 rules in the windows drawn and 81 LVS shorts at those faults (runs/2026-12-24-top-repair-access.rst) | open |
+| Bench on netlists | every run passes | slice: signoff's gatesim passes 24 of 24 items on the synthesized and final netlists of 2762f90; top: 24 of 24 on those of 32141e9 | met |
+| Routing, DRC, LVS | clean | slice of 2762f90: 732 router violations after the repair stage (736 in signoff's count), 5 DRC rules broken in the windows drawn, 5 LVS shorts, all at the slot table's pin edge; top of 32141e9: global route overflow 82, 115 router violations after the repair stage (114 in signoff's count, 31 shorts), 13 DRC faults of 4 rules in the windows drawn and 18 LVS shorts, most below the west staging SRAM (runs/2026-12-25-slice-outline-top-strip.rst) | open |
 | ECOs and hand-off | both revisions signed off | not started | open |
 
 ## Using the repository
