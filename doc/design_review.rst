@@ -178,12 +178,13 @@ First review
      - medium
      - Utilization is standard-cell area over the core less the macros'
        footprints, measured on the routed design by the project's own check.
-       The slice is sized for about 40% at placement.
+       The slice is as tall as its area limit allows, which places at about
+       42%.
      - Floorplan check (``scripts/check_floorplan.py``) in CI (passes): it
-       measures 39.9% on the placed slice of ``1663679``. ``make
-       layout-figures-slice`` measures 43.6% on the routed slice of
-       ``10d6ed6`` (passes its band of 40 to 52%, 2.4 points under the 46%
-       plan).
+       measures 42.2% on the placed slice of ``2762f90``. ``make
+       layout-figures-slice`` measures 46.3% on the routed slice of
+       ``2762f90`` (passes its band of 40 to 52%; runs
+       2026-12-25-slice-outline-top-strip).
    * - R11
      - The IR-drop split gives the top too little. The SRAMs alone draw
        1.33 W/mm2, about 1.8 W/mm2 with logic. An ASAP7 mesh to M9 fed at
@@ -194,15 +195,13 @@ First review
        straps above its M7 straps and is fed at the chip grid's pads as
        strap segments. Scaled to 1.8 W/mm2 the reference mesh would drop
        about 3.0%, so the top grid must be stronger than it.
-     - signoff's ``ir`` check on the routed slices of ``1663679`` and
-       ``6cf349c``: 1.21% against the slice's 0.75% share (fails, at the
-       slot table), and
-       ``make layout-figures-slice`` gives the same split figure. On the
-       routed top of ``6d09b59`` with the real feed pattern, signoff's ``ir``
-       check reads 3.79% against the top's 2.25% share (fails), 5.00% added
-       to the slice's (runs 2026-12-23-top-signoff). On the routed top of
-       ``13c88a4`` it reads 5.40% inside a slice's footprint, 6.62% added
-       (fails, runs 2026-12-24-top-repair-access).
+     - signoff's ``ir`` check on the routed slice of ``2762f90``: 0.505%
+       against the slice's 0.75% share (passes; 1.21% before the slot
+       table's supply was mended), and ``make layout-figures-slice`` gives
+       the same figure. On the routed top of ``32141e9`` with the real feed
+       pattern, signoff's ``ir`` check reads 5.51% inside a slice's
+       footprint against the top's 2.25% share, 6.02% added to the slice's
+       (fails, runs 2026-12-25-slice-outline-top-strip).
    * - R12
      - The slot-table port saturates on short CBs. One-beat CBs at one a
        cycle need a table write and a read each cycle on a single-port SRAM,

@@ -320,12 +320,12 @@ Time   Level      Commit   Stage      WNS (ps)  TNS     Hold (ps)  Overflow  DRC
                                                                                             straps; slew repaired after route
 13:58  tbr_top    e8d058f  glob. rt.  --        --      -115.5     89        --     --      trial, 73 um strip, hold at the tree;
                                                                                             committed as 32141e9
-14:50  tbr_slice  2762f90  sign-off   -1.1      -0.002  +11.4      --        --     30,203  SIGNOFF FAIL, --record: setup 2
-                                                                                            endpoints, port skew 95.6 ps; IR 0.505%,
-                                                                                            16,942 um2, 736 markers, 5 shorts
 14:37  tbr_top    32141e9  tree       +0.9      0       -45.1      --        --     --      73 um strip on the slice of 2762f90,
                                                                                             3,838 delay cells, 18 data pins over
                                                                                             slew (2026-12-25-slice-outline-top-strip)
+14:50  tbr_slice  2762f90  sign-off   -1.1      -0.002  +11.4      --        --     30,203  SIGNOFF FAIL, --record: setup 2
+                                                                                            endpoints, port skew 95.6 ps; IR 0.505%,
+                                                                                            16,942 um2, 736 markers, 5 shorts
 15:59  tbr_top    32141e9  glob. rt.  -76.6     -2.252  -7.2       82        --     71,256  same layout; head_sel into the even
                                                                                             staging SRAM, decoder valid, W load
 16:18  tbr_top    32141e9  tree       +0.9      0       -45.1      --        --     --      same tree with -balance_levels at four
